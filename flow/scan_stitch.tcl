@@ -505,6 +505,21 @@ proc add_lockup {block master name clock data output point} {
   return $latch
 }
 
+# Drive each scan_out through a buffer of its own
+# The port buffer that the flow adds before placement stands on the tied net, and goes with the tie cell. Without it,
+# the port would meet the lockup latch or the last flop directly.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$port_buffer_master eq "NULL"} {
+  error "scan_stitch: the library has no BUFx2_ASAP7_75t_R"
+}
+proc add_port_buffer {block master name data output point} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $data
+  [$buffer findITerm Y] connect $output
+  place_near $block $buffer $point
+  return $buffer
+}
+
 # List the synchronizer instances
 set sync_paths {}
 foreach module_inst [$block getModInsts] {
@@ -826,9 +841,10 @@ foreach index $assignment group $groups {
   untie_port $block $out_port
   if {$design eq "beam_partition"} {
     set name scan_lockup_$index
-    set latch [add_lockup $block $lockup_master $name clk_core $net [port_net $block $out_port] $end]
+    set latch [add_lockup $block $lockup_master $name clk_core $net [odb::dbNet_create $block ${name}_q] $end]
     lappend lockups $name
     lappend points [center [$latch getBBox]]
+    set net [[$latch findITerm Q] getNet]
   } else {
     set out_bterm [$block findBTerm $out_port]
     set old [$out_bterm getNet]
@@ -838,8 +854,9 @@ foreach index $assignment group $groups {
         odb::dbNet_destroy $old
       }
     }
-    $out_bterm connect $net
+    $out_bterm connect [odb::dbNet_create $block scan_out_buffer_${index}_y]
   }
+  add_port_buffer $block $port_buffer_master scan_out_buffer_$index $net [port_net $block $out_port] $end
   lappend points $end
   set wire [expr {double([path_length $points]) / $dbu}]
   set length [llength $group]

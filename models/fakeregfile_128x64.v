@@ -17,7 +17,8 @@ module fakeregfile_128x64 (
 
   // Plant a stuck-at-0 bit column for BIST tests
   // +sram_fault lists parts of instance paths, separated by commas, and +sram_fault_bit picks the bit. Netlist names
-  // may carry escapes or slashes, so the path is compared with those removed.
+  // may carry escapes or slashes, so the path is compared with those removed. A flattened netlist also names the
+  // instance u_u_pool.u_macro for u_pool/u_macro, so a doubled u_ prefix counts once.
   initial begin : plant_fault
     string names;
     string path;
@@ -36,6 +37,9 @@ module fakeregfile_128x64 (
         else if (own[i] != "\\" && own[i] != " ")
           path = {path, own.substr(i, i)};
       end
+      for (int i = 0; i + 4 < path.len(); i++)
+        if (path.substr(i, i + 4) == ".u_u_")
+          path = {path.substr(0, i + 2), path.substr(i + 5, path.len() - 1)};
       start = 0;
       for (int i = 0; i <= names.len(); i++) begin
         if (i == names.len() || names[i] == ",") begin

@@ -5,7 +5,8 @@
 # SLVT buffers keep each level near 25 ps at SS. With LVT buffers the trial tree reached 337 ps, and with SLVT 312 ps.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
+# Leaves of 24 sinks: with 30, five flops' clock pins saw 60.9 ps of slew at TT, over the 60 ps limit.
+export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl

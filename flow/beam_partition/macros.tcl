@@ -17,10 +17,14 @@ proc find_sram {block path master} {
   return $inst
 }
 
-# Return the lowest row-aligned y at which a macro still ends below top
+# Return the lowest row-aligned y at which a macro still ends below top, with a gap
+# SRAMs that abut leave no room between one's M4 pins, which stand 12 nm from its edge, and the other's M4 obstruction.
+# With the pool abutting visited way 0, one M4 spacing marker stayed through every routing iteration. The other stacks
+# leave 96 and 144 nm, and routed clean.
+set ::stack_gap 0.05
 proc row_below {top inst core_bottom} {
   set height [expr {[[$inst getMaster] getHeight] / double([[$inst getBlock] getDbUnitsPerMicron])}]
-  set rows [expr {floor(($top - $height - $core_bottom) / 0.27 + 1e-6)}]
+  set rows [expr {floor(($top - $::stack_gap - $height - $core_bottom) / 0.27 + 1e-6)}]
   return [expr {$core_bottom + $rows * 0.27}]
 }
 

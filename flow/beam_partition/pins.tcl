@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
 
 # Put clk_core at the middle of the north edge
 # The partition's tree is balanced from this pin, and the top reaches every copy at the same point of its spine-facing edge.
-set middle [expr {0.048 * round($die_width / 2 / 0.048)}]
-place_pin -pin_name clk_core -layer M5 -location [list $middle $die_top] -pin_size {0.024 0.24}
+# The pin stands on the M5 track nearest the middle (tracks at 12 nm plus a multiple of 48 nm), and wholly inside the
+# outline: centred on the edge, it reached 0.12 um past it, and the abstract's obstructions with it.
+set middle [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
+set pin_length 0.24
+place_pin -pin_name clk_core -layer M5 -location [list $middle [expr {$die_top - $pin_length / 2}]] -pin_size [list 0.024 $pin_length]
 
 # Keep every other pin on the north edge between the SRAM columns
 # Leave 4 um clear of each column, so that pins never sit over an SRAM's pin edge.
