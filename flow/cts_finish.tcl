@@ -30,13 +30,21 @@ proc rise_arrival {pin} {
 
 # Buffer the clock at its pin
 # The pin's driver is a small buffer, and the tree's root stands at the middle of the sinks, tens of um away. The tree builder skips a net that already holds a buffer, so this one goes in after it.
-set clock_net [[$block findBTerm clk_core] getNet]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$clock_net getName] -location [list $root_x $root_y] \
-  -buffer_name clkbuf_pin -net_name clknet_pin
-puts "Buffered clk_core at its pin ($root_x, $root_y)"
+# At the top, clock_trunk.tcl has put the root buffer there already.
+if {![info exists ::clock_trunk_middle_net]} {
+  set clock_net [[$block findBTerm clk_core] getNet]
+  set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$clock_net getName] -location [list $root_x $root_y] \
+    -buffer_name clkbuf_pin -net_name clknet_pin
+  puts "Buffered clk_core at its pin ($root_x, $root_y)"
+}
+
+# Balance the top's own registers against the partitions
+if {[info exists ::env(CTS_BALANCE_TCL)]} {
+  source $::env(CTS_BALANCE_TCL)
+}
 
 # Find the registers' median clock arrival
 estimate_parasitics -placement

@@ -1,13 +1,34 @@
 # Top clock tree
 
 # Tree and repair
-# The tree is built from clk_core at the southwest pin. The partitions' clock pins carry their own insertion delay in their views, so the builder clocks the top's registers at the partitions' depth.
+# clock_trunk.tcl builds the trunk from the southwest pin through the west bay to the spine's midpoint, an H-tree
+# from there to the eight partition clock pins, and a register tap beside each of the four column buffers, below
+# which the tree builder builds the local tree of the top's registers nearest to it. The stock tree builder, given the whole clock, clocked the partition pins at 462 to
+# 542 ps and the top's registers from 390 to 917 ps (run t3).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 30
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/gsu_top/clock_prepare.tcl
+
+# Trunk and H-tree repeaters
+# A buffer takes about 33 ps at SS whatever it drives, so the trunk has few long stages: one BUFx24 every 160 um at
+# most. With one BUFx12 every 90 um, the partition pins were reached 492 ps after the port (estimated on M5).
+export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_STEP = 160
+
+# Clock gate copies
+# A clock gate whose registers spread over more than one 50 um patch gets a copy in each further patch.
+export CTS_GATE_PATCH = 50
+
+# Balance between the top's registers and the partitions' flops
+# The partition's own insertion delay is its sign-off mean clock arrival at SS (run s2: 0.2467 ns). Delay buffers
+# of SLVT, like the tree's, scale with it across corners.
+export PARTITION_CLOCK_LATENCY = 246.7
+export CTS_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+export CTS_PAD_TOLERANCE = 6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export CTS_BALANCE_TCL = $(PROJECT_DIR)/flow/gsu_top/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC_FILE = $(SDC_FILE)
 
@@ -16,6 +37,7 @@ export PROJECT_SDC_FILE = $(SDC_FILE)
 export CTS_TRUNK_NDR = 1
 
 # Repair margins
-# Hold is not repaired at the top yet. Its tree leaves 527 ps of skew between the top's own registers (u_ring at 390 ps, u_merge at 917 ps), and repair stopped at the buffer limit (RSZ-0060) after 15,754 hold buffers with 8,458 endpoints still short. The negative margin keeps hold repair from acting until the tree is rebuilt.
-export HOLD_SLACK_MARGIN = -10000
+# With the trunk, the H-tree and the register taps balanced, hold is repaired with 10 ps to spare, as in the
+# partition. The stock tree's 527 ps of skew had stopped hold repair at the buffer limit (RSZ-0060, run t3).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10

@@ -32,7 +32,9 @@ proc port_names {block patterns} {
 
 # Put clk_core and rst_core_n at the southwest corner
 # The clock generator and the HBM PHY sit at that corner, so the trunk starts there.
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$p0_bottom + 2.0}]] -pin_size {0.24 0.024}
+# The pin stands wholly inside the die, on an M4 track (12 nm plus a multiple of 48 nm).
+set clock_y [expr {0.012 + 0.048 * round(($p0_bottom + 2.0 - 0.012) / 0.048)}]
+place_pin -pin_name clk_core -layer M4 -location [list 0.12 $clock_y] -pin_size {0.24 0.024}
 set_io_pin_constraint -region left:[expr {$p0_bottom + 3.0}]-[expr {$p0_bottom + 10.0}] -pin_names rst_core_n
 
 # Keep the HBM channels on the south half of the west edge

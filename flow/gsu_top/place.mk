@@ -2,8 +2,11 @@
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/gsu_top/pins.tcl
+# North and south edge pins stand on M7, which runs over the partitions. On M5 the stream pins over partitions 5 and
+# 6, and the ring, TAP and scan pins under 1 and 2, had only the 1.08 um between the core and the die's edge to reach a
+# channel, and global routing overflowed there (run t4).
 export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+export IO_PLACER_V = M7
 
 # Placement
 # Repeaters on long nets can land over a partition, up to 72 um from the nearest row, so legalization may move a cell up to 100 um.

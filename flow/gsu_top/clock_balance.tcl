@@ -1,0 +1,84 @@
+# Top clock balance
+
+# Clock the top's registers at the partitions' depth
+# The partitions' flops are clocked at their pin's arrival plus the partition's own insertion delay
+# (PARTITION_CLOCK_LATENCY). Delay buffers go in ahead of each register tap until its registers' median arrival is
+# within CTS_PAD_TOLERANCE of the partitions' flops. A tap that is late stays as it is.
+proc clock_median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc tap_registers {block tap_name} {
+  set pins {}
+  set pending [list [[[$block findInst $tap_name] findITerm Y] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master_name]} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+proc branch_arrivals {block register_pins} {
+  # Estimate the clock wires at M5's capacitance and half its resistance
+  # The trunk, the H-tree and the upper levels of the registers' tree are routed at double width, and their long
+  # wires set the balance. The leaves are single width, but short.
+  set_wire_rc -clock -resistance [expr {0.0193005 / 2}] -capacitance 0.171593
+  estimate_parasitics -placement
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "beam_partition"} {
+      lappend partitions [rise_arrival [$inst getName]/clk_core]
+    }
+  }
+  set registers [lmap pin $register_pins {rise_arrival $pin}]
+  return [list [clock_median $partitions] [clock_median $registers] [llength $registers]]
+}
+proc pad_branch {block target_name index} {
+  set master [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)]
+  set target [[$block findInst $target_name] findITerm A]
+  set input [$target getNet]
+  set pad [odb::dbInst_create $block $master clkbuf_pad_${index}]
+  set output [odb::dbNet_create $block clknet_pad_${index}]
+  $output setSigType CLOCK
+  $target disconnect
+  [$pad findITerm A] connect $input
+  [$pad findITerm Y] connect $output
+  $target connect $output
+  lassign [[$block findInst $target_name] getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  assign_ndr -ndr clock_spine -net [$output getName]
+}
+if {[info exists ::clock_trunk_middle_net]} {
+  set latency $::env(PARTITION_CLOCK_LATENCY)
+  set pads 0
+  foreach tap $::clock_trunk_register_taps {
+    set previous ""
+    set register_pins [tap_registers $block $tap]
+    for {set step 0} {$step < 64} {incr step} {
+      lassign [branch_arrivals $block $register_pins] partition_pins registers register_count
+      set error [expr {$registers - ($partition_pins + $latency)}]
+      puts [format "Clock balance: %s, partition pins %.1f ps + %.1f ps inside, registers' median %.1f ps over %d, off by %+.1f ps" \
+        $tap $partition_pins $latency $registers $register_count $error]
+      if {$error >= -$::env(CTS_PAD_TOLERANCE) || ($previous ne "" && $previous < 0 && $error >= 0)} {
+        break
+      }
+      pad_branch $block $tap $pads
+      incr pads
+      set previous $error
+    }
+  }
+  puts "Clock balance: $pads delay buffers"
+}

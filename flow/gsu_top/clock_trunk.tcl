@@ -1,0 +1,331 @@
+# Top clock trunk and H-tree
+
+namespace eval clock_trunk {
+  variable block [ord::get_db_block]
+  variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  variable master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+  variable step $::env(CTS_TRUNK_STEP)
+  variable count 0
+  variable nets {}
+  variable taken {}
+}
+
+# Put a cell on the nearest row at a point; detailed placement legalizes it
+proc clock_trunk::place {x y inst} {
+  variable block
+  variable dbu
+  set master [$inst getMaster]
+  set x_dbu [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x_dbu < [$box xMin] || $x_dbu + [$master getWidth] > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $y_dbu)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 941 "No row under [$inst getName] at ($x, $y) um."
+  }
+  set row [lindex $best 1]
+  set site [[$row getSite] getWidth]
+  set x_dbu [expr {[[$row getBBox] xMin] + (($x_dbu - [[$row getBBox] xMin]) / $site) * $site}]
+  set y_dbu [[$row getBBox] yMin]
+
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x_dbu $y_dbu
+
+  # Step east past the trunk's own buffers, with two free sites between
+  variable taken
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set box [$inst getBBox]
+    foreach other $taken {
+      lassign $other x0 y0 x1 y1
+      if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 + 2 * $site && [$box xMax] + 2 * $site > $x0} {
+        $inst setLocation [expr {$x1 + 2 * $site}] $y_dbu
+        set moved 1
+        break
+      }
+    }
+  }
+  $inst setPlacementStatus PLACED
+}
+
+# Create a buffer at a point, driven by a net, and return its output net
+proc clock_trunk::buffer {name input x y} {
+  variable block
+  variable dbu
+  variable master
+  variable count
+  variable nets
+  variable taken
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  # Fix the trunk's buffers where they are put, so that legalization moves the cells around them instead
+  place $x $y $inst
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $inst setPlacementStatus FIRM
+  incr count
+  lappend nets $output
+  return $output
+}
+
+# Run a net along a path of points with a repeater every step um, and a buffer at the path's end
+# The repeaters are spread evenly, so that two paths of the same length have the same delay.
+proc clock_trunk::run {prefix input points} {
+  variable step
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set stages [expr {max(1, int(ceil($length / $step - 1e-6)))}]
+  set pitch [expr {$length / $stages}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    # Find the point at stage * pitch along the path
+    set target [expr {$stage * $pitch}]
+    set travelled 0.0
+    set point [lindex $points end]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$segment > 0 && $travelled + $segment >= $target - 1e-6} {
+        set fraction [expr {($target - $travelled) / $segment}]
+        set point [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        break
+      }
+      set travelled [expr {$travelled + $segment}]
+    }
+    set net [buffer ${prefix}_$stage $net {*}$point]
+  }
+  return [list $net $length $stages]
+}
+
+# Split a clock gate whose registers spread wide into one copy for each patch of registers
+# A gate drives one tree from where it stands, and the fabric's and the distributor's gates reach registers up to
+# 365 um apart, which put their registers 300 ps behind the ungated ones. Each copy takes the same enable and test
+# enable, and stands at the middle of its patch.
+proc clock_trunk::split_gates {patch} {
+  variable block
+  variable dbu
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set patches {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend patches [list [expr {int($x / ($patch * $dbu))}] [expr {int($y / ($patch * $dbu))}]] $iterm
+    }
+    if {[dict size $patches] < 2} continue
+    incr split
+
+    # Keep the original gate on the largest patch
+    set keys [lsort -command [list apply {{patches a b} {
+      expr {[llength [dict get $patches $b]] - [llength [dict get $patches $a]]}
+    }} $patches] [dict keys $patches]]
+    set index 0
+    foreach key [lrange $keys 1 end] {
+      set copy [odb::dbInst_create $block $master [$inst getName]_copy_$index]
+      set output [odb::dbNet_create $block [$gated getName]_copy_$index]
+      $output setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $output
+      set sum_x 0.0
+      set sum_y 0.0
+      set sinks [dict get $patches $key]
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      place [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}] $copy
+      incr index
+      incr copies
+    }
+  }
+  puts "clock_trunk: split $split clock gates into $copies more copies, one for each ${patch} um patch of registers"
+}
+
+namespace eval clock_trunk {
+  set core [$block getCoreArea]
+  set port [$block findBTerm clk_core]
+  set root_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+  # Find the partitions' clock pins, and the spine between the two rows
+  set columns {}
+  set south_top -1e9
+  set north_bottom 1e9
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "beam_partition"} continue
+    set iterm [$inst findITerm clk_core]
+    if {[$iterm getNet] ne $root_net} {
+      utl::error FLW 942 "[$inst getName]/clk_core is not on the clk_core port's net."
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend columns [format %.3f $x] [list $iterm $y]
+    lappend partition_pins $iterm
+    set inst_box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set south_top [expr {max($south_top, [$inst_box yMax] / double($dbu))}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$inst_box yMin] / double($dbu))}]
+    }
+  }
+  set column_xs [lsort -real [dict keys $columns]]
+  if {[llength $column_xs] != 4 || [llength $partition_pins] != 8} {
+    utl::error FLW 943 "Found [llength $partition_pins] partition clock pins in [llength $column_xs] columns, not 8 in 4."
+  }
+  set spine_y [expr {($south_top + $north_bottom) / 2.0}]
+  set middle_x [expr {([lindex $column_xs 0] + [lindex $column_xs 3]) / 2.0}]
+  set west_x [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2.0}]
+  set east_x [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2.0}]
+  puts [format "clock_trunk: spine centre line at y = %.2f um, midpoint x = %.2f um, columns at %s um" \
+    $spine_y $middle_x [join $column_xs {, }]]
+
+  split_gates $::env(CTS_GATE_PATCH)
+
+  # Take every sink off the port's net
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $partition_pins $iterm] < 0} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [concat $sinks $partition_pins] {
+    $iterm disconnect
+  }
+
+  # Run the trunk from the pin through the west bay to the spine's midpoint
+  # It goes east into the bay, north to the spine's centre line, and east along it.
+  set entry_x [expr {[$core xMin] / double($dbu) + 1.0}]
+  set net [buffer clkbuf_root $root_net $entry_x $pin_y]
+  lassign [run clkbuf_trunk $net [list [list $entry_x $pin_y] [list $entry_x $spine_y] [list $middle_x $spine_y]]] \
+    net trunk_length trunk_stages
+  puts [format "clock_trunk: trunk of %.0f um with %d buffers" $trunk_length $trunk_stages]
+  set middle_net $net
+
+  # Build the H-tree to the partition pins
+  # Each edge has the same length on both sides, so the eight pins see the same delay. A column buffer on the spine's
+  # centre line drives the partitions south and north of it, 30 um away.
+  set h_net [buffer clkbuf_h_root $middle_net $middle_x $spine_y]
+  set column_nets {}
+  foreach half_x [list $west_x $east_x] side {west east} {
+    lassign [run clkbuf_h_$side $h_net [list [list $middle_x $spine_y] [list $half_x $spine_y]]] half_net length stages
+    puts [format "clock_trunk: %s half, %.1f um, %d buffers" $side $length $stages]
+    foreach column_x $column_xs {
+      if {($side eq "west") != ($column_x < $middle_x)} continue
+      set index [lsearch -exact $column_xs $column_x]
+      lassign [run clkbuf_h_column_$index $half_net [list [list $half_x $spine_y] [list $column_x $spine_y]]] \
+        column_net length stages
+      puts [format "clock_trunk: column %d at x = %.2f um, %.1f um, %d buffers" $index $column_x $length $stages]
+      foreach entry [dict get $columns $column_x] {
+        [lindex $entry 0] connect $column_net
+      }
+      dict set column_nets $index $column_net
+    }
+  }
+
+  # Hang every other sink on a register tap beside the nearest column buffer
+  # The west bay's sinks go with column 0. The tree builder builds a local tree below each tap, and cts_finish.tcl
+  # then delays each tap, so that the top's registers are clocked at the partitions' depth.
+  set bounds {}
+  for {set index 0} {$index < 3} {incr index} {
+    lappend bounds [expr {([lindex $column_xs $index] + [lindex $column_xs [expr {$index + 1}]]) / 2.0}]
+  }
+  set tap_nets {}
+  set ::clock_trunk_register_taps {}
+  for {set index 0} {$index < 4} {incr index} {
+    set tap_net [buffer clkbuf_register_tap_$index [dict get $column_nets $index] [lindex $column_xs $index] $spine_y]
+    lappend tap_nets $tap_net
+    lappend ::clock_trunk_register_taps clkbuf_register_tap_$index
+  }
+  set counts {0 0 0 0}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set region 0
+    foreach bound $bounds {
+      if {$x / double($dbu) > $bound} {
+        incr region
+      }
+    }
+    $iterm connect [lindex $tap_nets $region]
+    lset counts $region [expr {[lindex $counts $region] + 1}]
+  }
+  puts "clock_trunk: [join $counts {, }] sinks on the four register taps, $count buffers in the trunk and H-tree"
+
+  # Route the trunk and H-tree at double width and spacing
+  # cts_finish.tcl later gives every net that drives only tree buffers its own rule of the same widths.
+  create_ndr -name clock_spine -spacing {M2:M7 *2} -width {M2:M7 *2}
+  foreach n $nets {
+    if {[lsearch -exact $tap_nets $n] < 0} {
+      assign_ndr -ndr clock_spine -net [$n getName]
+    }
+  }
+
+  # Point the tree builder at the register tap, the clock gates below it and the other clocks
+  # Given the whole clock, it would buffer the trunk again. Inverters' outputs are left out, because the flow clones
+  # clock inverters beside their loads before the tree is built, and the nets that it replaces are gone.
+  proc gated_nets {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} {
+            lappend found $output
+            lappend pending $output
+          }
+        } elseif {[regexp {^(BUF|INV)} $master_name]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return $found
+  }
+  set tree_nets {}
+  foreach tap_net $tap_nets {
+    lappend tree_nets $tap_net {*}[gated_nets $tap_net]
+  }
+  foreach other {clk_ring tck} {
+    set other_net [[$block findBTerm $other] getNet]
+    lappend tree_nets $other_net {*}[gated_nets $other_net]
+  }
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
+  puts "clock_trunk: the tree builder works on [llength $tree_nets] nets"
+
+  # Names for cts_finish.tcl
+  set ::clock_trunk_middle_net [$middle_net getName]
+}
