@@ -905,7 +905,9 @@ scan ports are on the south edge.
      - 349.92 um
 
 Partitions 0 to 3 are placed R0 against the south core edge and 4 to 7 MX
-against the north core edge, at x = 61.56 um and then every 154.44 um. The
+against the north core edge, at x = 61.536, 216.0, 370.464 and 524.88 um,
+the nominal places snapped to the 48 nm M5 track pitch, so that every
+partition pin lands on a top-level track. The
 plan's top of about 545 by 295 um followed from its 112 um partition.
 
 The outline has no strip along the north and south edges for the port pins
@@ -1078,27 +1080,37 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the southwest corner. A trunk with double width and
-double spacing runs north through the west bay to the spine and along the spine
-to its midpoint. From there a balanced tree reaches the clock pins of the eight
-partitions, at the middle of their spine-facing edges, and the top's register
-groups. Each partition balances its tree from its pin. In the built outline
-the path from the clock port to the farthest partition pin is about 770 um
-(about 175 um up the bay, 305 um along the spine and 290 um in the balanced
-tree), against about 650 um in the plan. The partition's own tree also spans a
-143.64 um square instead of 112 um.
+double spacing runs north through the west bay to the spine's centre line and
+along it to the spine's midpoint, with a ``BUFx24`` at most every 160 um. From
+the midpoint an H-tree of equal edges reaches a buffer on the centre line at
+each partition column, which drives the clock pins of the partition south of
+the spine and the one north of it, 30 um away on either side. The path from the
+port to each partition pin is 796 um long (535 um of trunk and 261 um of
+H-tree).
 
-The insertion delay at SS is split into 320 ps from the port to a partition pin
-and 240 ps inside a partition. Together that is 560 ps, and with the 5% late
-derate it is 588 ps, within the cap of 595 ps. Skew through the hierarchy must
-stay within 100 ps. The top's registers, those in the west bay included, are
-therefore clocked from the same tree at the same depth as the partitions'
-registers. Both budgets are to be checked at the first clock tree of each
-level, before routing, and across the hierarchy by flat timing on the final
-netlists. Neither script exists yet. The longer paths of the built outline
-make the split tighter than planned.
+The top's own registers hang on four register taps, one beside each column
+buffer, each taking the sinks nearest to its column (those of the west bay go
+with column 0). The tree builder builds a local tree below each tap. A clock
+gate whose registers spread over more than one 50 um patch is split into one
+copy for each patch, each with the same enable and test enable, because a gate
+drives one tree from where it stands and the fabric's and the distributor's
+gates reached registers up to 365 um apart. Each tap is then delayed with
+SLVT buffers until the median clock arrival of its registers equals the
+partition pins' arrival plus the partition's own insertion delay, so that the
+top's registers are clocked at the partitions' depth. The flow measures the
+partition's insertion delay at its sign-off (0.2467 ns at SS in run s2) and
+enters it as ``PARTITION_CLOCK_LATENCY``.
 
-**Pending:** the insertion delay and skew measured at the first clock tree of
-each level are entered here.
+The plan split the insertion delay at SS into 320 ps from the port to a
+partition pin and 240 ps inside a partition, 560 ps in all, and with the 5%
+late derate 588 ps against the cap of 595 ps. The built partition measures
+247 ps inside. On the trial placement of the top (run t4), with the clock wires
+estimated on M5 at half their resistance for the double width, the partition
+pins were reached 392 ps after the port, and the taps' registers had median
+arrivals of 635 to 644 ps. The estimate is over the cap, and the longer paths
+of the built outline (796 um against about 650 um in the plan) account for most
+of it. Skew through the hierarchy must stay within 100 ps. The clock tree
+script measures both figures on the final netlists and their parasitics.
 
 Port delays count from the mean clock arrival at the registers behind the
 ports, and the insertion delay therefore does not reduce the port budgets.

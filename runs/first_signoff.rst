@@ -151,3 +151,75 @@ Before the partitions were moved onto the M5 track pitch every partition pin
 failed the same way. After the move only ``bist_cmd[0]`` of column 0 fails. An
 M7 supply strap crosses that pin, but removing the M7 straps and vias near it
 in a copy of the database did not cure the error, so the cause is still open.
+
+Partition rebuild and third sign-off run (p5, s3)
+=================================================
+
+The partition was rebuilt from placement (run p5) with four changes, each
+from a miss of s2 or from the top's pin access:
+
+- ``clk_core`` stands wholly inside the outline on the M5 track nearest the
+  middle (71.82 um). It had reached 0.12 um past the north edge, and the
+  abstract's obstructions with it (see ``top_layout.rst``).
+- A gap of at least 0.05 um is kept between stacked SRAMs. The pool had abutted
+  visited way 0, whose M4 pins stand 12 nm from its edge, and the router left
+  one spacing marker there through every iteration. The pool now ends 0.288 um
+  below way 0.
+- The clock tree's leaves take 24 sinks in place of 30, for the clock slew
+  at TT.
+- ``scan_stitch.tcl`` drives each ``scan_out`` through a ``BUFx2`` of its own.
+  The flow's port buffer stood on the tied net and went with the tie cell.
+
+Detailed routing took 52 minutes on 8 threads and ended with no violation. The
+whole sign-off run s3 (``signoff run signoff/beam_partition.toml --record``,
+23 minutes) passed every check but ``mutants`` and ``rtl``, which stay open in
+``signoff/pending``. It still printed FAIL, because the pending rows of the
+misses that it no longer found (routing, electrical, clocks, gate simulation
+and the record) were still in place; those rows are now removed. Gate
+simulation passes on both netlists from every start, after the SRAM models
+were made to match the flattened netlist's instance names (``u_u_pool.u_macro``
+for ``u_pool/u_macro``), and with the testbench's resets given a falling edge
+at the start of simulation, which was in progress at the time of the run.
+
+::
+
+   PASS  electrical   (was: 8 ports meet logic with no buffer or pad between)
+   PASS  routing      (was: 1 M4 spacing marker)
+   PASS  clocks       (was: 60.938 ps at TT at 5 of 10374 pins)
+   figures: synth_cells=51156 die_area_um2=20632 cell_area_um2=7845.3 power_mw=47.035
+            setup_slack_ns=0.16029 hold_slack_ns=0.005444
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s2
+     - s3
+   * - setup slack, SS
+     - +174 ps
+     - +160 ps
+   * - hold slack, FF
+     - +0.3 ps
+     - +5.4 ps
+   * - clock insertion, SS (mean)
+     - 246.7 ps
+     - 243.7 ps
+   * - clock skew
+     - 57 ps
+     - 48 ps
+   * - clock slew at TT
+     - 60.9 ps
+     - 51.4 ps
+   * - IR drop (VDD)
+     - 0.33%
+     - 0.334%
+   * - utilization
+     - 55.0%
+     - 54.7%
+   * - power
+     - 46.7 mW
+     - 47.0 mW
+
+The top's clock balance was set up with the s2 figure of 246.7 ps for the
+partition's insertion. The 3 ps by which s3 differs was left in the top run
+t5.
