@@ -49,9 +49,44 @@ set last [expr {($p6_left + $p6_right) / 2}]
 set_io_pin_constraint -region top:$first-$last -pin_names $streams
 puts "[llength $streams] stream pins on the north edge from $first to $last um"
 
-# Keep the ring, TAP and scan pins on the south edge around the channel between partitions 1 and 2
-set test [port_names $block {ring_* clk_ring rst_ring_n tck tms tdi tdo trst_n scan_*}]
-set first [expr {$p1_right - 40.0}]
-set last [expr {$p2_left + 40.0}]
-set_io_pin_constraint -region bottom:$first-$last -pin_names $test
-puts "[llength $test] ring, TAP and scan pins on the south edge from $first to $last um"
+# Put the ring, TAP and scan pins on the south edge in the mouth of the channel between partitions 1 and 2
+# Under the partitions only M7 is free, and the ring clock's tree, with its wide rule, overflowed global routing
+# from pins there (run t5). The 98 pins do not fit the channel's M7 tracks clear of the straps, so they stand on
+# every other M5 track of the channel.
+set test [lsort -dictionary [port_names $block {ring_* clk_ring rst_ring_n tck tms tdi tdo trst_n scan_*}]]
+set first [expr {0.012 + 0.048 * ceil(($p1_right + 0.2 - 0.012) / 0.048)}]
+set last [expr {$p2_left - 0.2}]
+set slots [expr {int(floor(($last - $first) / 0.096)) + 1}]
+if {$slots < [llength $test]} {
+  utl::error FLW 951 "The channel between partitions 1 and 2 holds $slots pins on M5, not [llength $test]."
+}
+set x [expr {$first + 0.096 * (($slots - [llength $test]) / 2)}]
+foreach name $test {
+  place_pin -pin_name $name -layer M5 -location [list $x 0.12] -pin_size {0.024 0.24}
+  set x [expr {$x + 0.096}]
+}
+puts "[llength $test] ring, TAP and scan pins on M5 in the channel from $first to $last um"
+
+# Keep the north and south edge pins off the M7 supply straps
+# Those pins stand on M7 and their wires run straight over the partitions, where M7 is the only free layer. A pin
+# under a strap had no track out (run t5: global routing overflowed along whole strap columns).
+set excludes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set left [expr {[$box xMin] / $dbu - 0.1}]
+      set right [expr {[$box xMax] / $dbu + 0.1}]
+      if {[$box yMax] / $dbu > $die_top - 10.0} {
+        lappend excludes -exclude top:$left-$right
+      }
+      if {[$box yMin] / $dbu < 10.0} {
+        lappend excludes -exclude bottom:$left-$right
+      }
+    }
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $excludes]
+puts "[expr {[llength $excludes] / 2}] stretches of the north and south edges kept clear of M7 straps"
+

@@ -1,0 +1,123 @@
+=====================================================
+Top pin access, clock trunk and routing (t4 and t5)
+=====================================================
+
+Pin access at the partitions' north edge
+========================================
+
+The top's first global route (run t3) stopped in the router's pin access on
+the first pin of the partition's abstract:
+
+::
+
+   [INFO DRT-0165] Start pin access.
+   [ERROR DRT-0073] No access point for u_partition_0/bist_cmd[0] (beam_partition).
+   [ERROR DRT-0073] No access point for u_partition_4/bist_cmd[0] (beam_partition).
+   Error: global_route.tcl, 121 DRT-0073
+
+The failure followed the instances and not their places. With the
+partitions moved by whole track periods, or with columns 0 and 1 swapped,
+the same two instances failed, and they are the first of each orientation,
+for which the router computes the access of every copy. A top of one
+partition built from the same abstract failed the same way. With the pin
+moved to the end of the abstract's pin list, the error moved to the new
+first pin (``bist_cmd[10]``).
+
+The abstract's obstructions reached 0.12 um past the north edge
+(``RECT 1.08 1.021 142.56 143.76`` on M1 to M6 for an outline of 143.64 um),
+because ``write_abstract_lef -bloat_occupied_layers`` bloats each layer to
+the bounding box of its shapes, and the clock pin, placed centred on the
+edge with a length of 0.24 um, stood half outside it. With the obstructions
+clipped to the outline, the one-partition top found an access point for
+every pin.
+
+The fix is in two places. ``pins.tcl`` puts ``clk_core`` wholly inside the
+outline, on the M5 track nearest the middle (71.82 um, in place of 71.808 um,
+which was 12 nm off the track). ``abstract.tcl`` clips every obstruction to
+the outline, so that no later pin can take it past the edge again.
+
+Top clock tree
+==============
+
+The stock tree builder, given the whole clock from the southwest pin (run t3),
+clocked the partition pins at 462 to 542 ps and the top's registers from 390
+to 917 ps, and hold repair stopped at its buffer limit. The top's tree is now
+built by ``flow/gsu_top/clock_trunk.tcl`` before the tree builder runs:
+
+- a trunk from the pin north through the west bay to the spine's centre line
+  and along it to the midpoint (535 um), then an H-tree of equal edges (154 um
+  to each half, 77 um to each column, 30 um to each partition pin), every net
+  at double width and spacing;
+- a register tap beside each column buffer, on which the top's sinks nearest
+  that column hang, and below which the tree builder builds a local tree;
+- clock gates whose registers spread over more than one 50 um patch split
+  into one copy for each patch (133 gates, 249 more copies).
+
+The trials ran on the placed top of run t4, with views of the partition of
+p4. The arrival times are the flow's own estimate at SS after the tree, with
+the clock wires on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Partition pins (ps)
+     - Top registers (ps)
+     - Note
+   * - one tap at the midpoint, BUFx12 every 90 um
+     - 493
+     - median 691, 398 to 1,015
+     - gated registers 300 ps behind the ungated ones
+   * - as above, clock gates split
+     - 432 (half resistance)
+     - median 694
+     - the midpoint tap's tree spans the whole die
+   * - four taps, BUFx24 every 160 um, gates split
+     - 392 (half resistance)
+     - tap medians 598 to 644 before delay
+     - taps 2 and 3 took 3 and 5 delay buffers
+
+A buffer costs about 33 ps at SS whatever it drives (``BUFx12_ASAP7_75t_SL``:
+31.5 ps at 40 ps input slew and 5.8 fF), so fewer and longer stages shortened
+the trunk more than stronger buffers. The estimate counts the double width as
+half the wire's resistance. After the tree, ``clock_balance.tcl`` puts delay
+buffers ahead of each tap until its registers' median arrival meets the
+partition pins' arrival plus the partition's own 246.7 ps (run s2):
+
+::
+
+   Clock balance: clkbuf_register_tap_0, partition pins 392.3 ps + 246.7 ps inside, registers' median 639.8 ps over 5917, off by +0.9 ps
+   Clock balance: clkbuf_register_tap_1, partition pins 392.3 ps + 246.7 ps inside, registers' median 645.6 ps over 7143, off by +6.7 ps
+   Clock balance: clkbuf_register_tap_2, partition pins 392.3 ps + 246.7 ps inside, registers' median 634.4 ps over 3513, off by -4.6 ps
+   Clock balance: clkbuf_register_tap_3, partition pins 392.3 ps + 246.7 ps inside, registers' median 640.9 ps over 321, off by +1.9 ps
+   Clock balance: 8 delay buffers
+
+These lines are from run t5 (the top on the views of p5). With the tree
+balanced, hold is repaired at the top with a 10 ps margin: 3,939 endpoints
+were short after the tree, and after repair the tree stage ended at +4.9 ps of
+setup and +9.8 ps of hold (flow estimate, SS and FF). The estimated insertion
+through the hierarchy is about 640 ps, over the cap of 595 ps; the routed
+figure is measured by the clock tree script.
+
+Edge pins on M7
+===============
+
+The stream pins (north edge, over partitions 5 and 6) and the ring, TAP and
+scan pins (south edge, under partitions 1 and 2) stood on M5, within the
+1.08 um between the core and the die's edge, where M5 cannot leave them
+except sideways. The top's first global route on the p4 views overflowed
+there, in every congestion report from the fifth iteration on:
+
+::
+
+   violation type: Horizontal congestion
+       srcs: net:clk_ring
+       comment: capacity:0 usage:200 overflow:200
+       bbox = (334.5900, 3.9900) - (335.1600, 4.5600) on Layer -
+
+The pins now stand on M7, which runs over the partitions, as the plan has the
+stream wires do. In the next global route (t5), the pins that had landed under
+an M7 supply strap overflowed along the strap's whole column, since M7 is the
+only free layer over a partition. ``pins.tcl`` now keeps every north and south
+pin 0.1 um clear of the 129 M7 straps on each edge; a trial placement put 0 of
+424 M7 pins under a strap.
