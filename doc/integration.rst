@@ -89,12 +89,12 @@ Pins and edges
    * - southwest corner
      - ``clk_core``, ``rst_core_n``, ``hbm0_*`` to ``hbm3_*``
      - the HBM PHY and the clock generator sit there
-   * - north edge, middle
-     - ``query_*``, ``result_*``
+   * - north edge, over P5 and P6
+     - ``query_*``, ``result_*``, on M7
      - the host side of the accelerator, wired on M7 over P5 and P6
-   * - south edge, between P1 and P2
+   * - south edge, in the channel between P1 and P2
      - ``clk_ring``, ``rst_ring_n``, ``ring_*``, ``tck``, ``trst_n``, ``tms``,
-       ``tdi``, ``tdo``, ``scan_en``, ``scan_in``, ``scan_out``
+       ``tdi``, ``tdo``, ``scan_en``, ``scan_in``, ``scan_out``, on M5
      - the register ring and the test access of the accelerator
 
 The four read channels enter through a 60.48 um bay on the west side, with

@@ -204,3 +204,43 @@ The bench check measured ``rtl_simulation_s`` of 25.1 s at the top and
 23.6 s in the partition for the twelve runs, under the limit of 40 s, on a
 machine shared with other jobs. Alone on two cores the runs take about 17 s,
 and the new queries add about 2 s of that.
+
+Reset at time zero and further mutant checks (b4)
+=================================================
+
+The sign-off's gate-level runs start every register from random values. From
+seed2 and from all ones every run failed at the first clock edges:
+
+::
+
+   PORT ERROR at 625: an HBM arvalid high at a clk_core edge under rst_core_n
+   PORT ERROR at 17100: tdo high under trst_n
+
+The bench declared the three resets low, and a declaration's initial value
+raises no event, so the reset synchronizers' asynchronous assertion and the
+TAP's ``trst_n`` clear never saw a falling edge. The resets now start high and
+fall at 0.1 ns, before any clock edge, and the port checker also checks
+``tdo`` just after ``trst_n`` falls. The old bench reproduced the sign-off's
+lines exactly under Verilator with ``--x-initial unique`` and
+``+verilator+rand+reset+2``. The new bench passes from seeds 1 to 3 and from
+all ones with assertions off. With assertions on, a random start stops on an
+RTL assertion at the first edge, because the assertions are guarded by the
+partition's registered reset, which holds its random value until then.
+
+New checks, each seen to fail on a hand-made mutant of the RTL and to pass on
+the RTL itself: in ordered mode the first adjacency read follows the last good
+beat of the entry point's vector; every in-range neighbour of a good
+adjacency record has its vector read before the result completes; a lookup
+four pending writes deep in each visited way; the collide queries repeated
+with bits 11 to 31 of every node ID set; and queries at epochs 225 and 226
+after the wrap. ``run_one`` now sets each case's mode, which the TAP run had
+left in pipelined mode.
+
+The partition's mutants (one run of ``signoff run --only mutants``, 948 s)
+now catch 24 of 30 and 17 of 20 in control logic. Survivors 18 (bypass at
+entry 4) and 90 (ordered-mode claim) are caught. Of the rest, 24 and 93 sit on
+list buffers 6 and 7, which are never taken, since at most five lists are busy
+and the lowest free buffer is used; 108, 2, 25 and 96 change a reset or a load
+that no output can show; 27 and 32 change timing only. Survivor 19 rests on a
+bounded formal search of ``visited_set`` (24 to 30 cycles after reset), whose
+induction did not finish. The top's mutants were not rerun.

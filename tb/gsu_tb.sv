@@ -10,6 +10,7 @@ module gsu_tb;
   localparam int NODES = 2048;
   localparam int MAX_QUERIES = 300;
   localparam int VECTOR_WORD = 32'h0010_0000 / 32;
+  localparam logic [31:0] ALIAS_BASE = 32'h0014_0000;
 
   // ring registers
   localparam logic [15:0] REG_ID = 16'h00;
@@ -33,9 +34,12 @@ module gsu_tb;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   logic tck = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ring_n = 1'b0;
-  logic trst_n = 1'b0;
+  // Start the resets high and lower them in power_on before the first clock
+  // edge. A declaration value raises no event, and only a falling edge starts
+  // the asynchronous clears of the reset synchronizers and the TAP.
+  logic rst_core_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+  logic trst_n = 1'b1;
   bit   tck_run = 1'b1;
   real  core_half = 0.625;
 
@@ -293,6 +297,18 @@ module gsu_tb;
   int          partition_vectors [8];
   int          partition_lists [8];
   logic [31:0] slot_holders [int][$];
+  logic [31:0] burst_node [4][64];
+  bit          wanted [longint];
+  bit          fetched [longint];
+  logic [31:0] current_lo;
+  logic [31:0] current_hi;
+  logic [31:0] entry_of [8];
+  bit          entry_landed [8];
+  bit          query_ordered;
+
+  // High node bits that the records of the query in progress carry, 0 for the plain graph
+  logic [31:0] alias_high = '0;
+  logic [31:0] current_alias;
 
   // SRAM paths in fail-bit order
   string sram_units [6] = '{"u_visited.u_way0", "u_visited.u_way1", "u_reader.u_adjacency", "u_staging_lo",
@@ -352,6 +368,9 @@ module gsu_tb;
           if (check_queue.size() != 0)
             fail("query accepted before the previous result was complete");
           clear_reads(query_tdata[127:96], query_tdata[159:128]);
+          query_ordered = sending_exact;
+          current_lo = query_tdata[63:32];
+          current_hi = query_tdata[95:64];
           if (first_accept_cycle < 0)
             first_accept_cycle = core_cycle;
           last_accept_time = $realtime;
@@ -360,8 +379,10 @@ module gsu_tb;
           queries_accepted++;
         end
         if (sending_beat == 1)
-          for (int p = 0; p < 8; p++)
+          for (int p = 0; p < 8; p++) begin
             listed[{p[31:0], query_tdata[32 * p +: 32]}] = 1'b1;
+            entry_of[p] = query_tdata[32 * p +: 32];
+          end
         sending_beat++;
         if (sending_beat == 7)
           sending = -1;
@@ -383,6 +404,7 @@ module gsu_tb;
             pending_t entry;
             entry = check_queue.pop_front();
             check_result(entry.q, group, entry.exact);
+            check_fetched();
             $display("  %s query %0d %s at cycle %0d", case_name, entry.q, entry.exact ? "matches the model" : "checked",
                      core_cycle);
           end
@@ -403,11 +425,15 @@ module gsu_tb;
   function automatic void clear_reads(logic [31:0] adj_base, logic [31:0] vec_base);
     current_adj_base = adj_base;
     current_vec_base = vec_base;
+    current_alias = alias_high;
     listed.delete();
+    wanted.delete();
+    fetched.delete();
     slot_holders.delete();
     for (int p = 0; p < 8; p++) begin
       partition_vectors[p] = 0;
       partition_lists[p] = 0;
+      entry_landed[p] = 1'b0;
     end
   endfunction
 
@@ -415,19 +441,29 @@ module gsu_tb;
   // The first four distinct nodes scored at one visited index hold its slots for the rest of the query, so a
   // second read of one of them means that a verdict missed a pending insert. A vector or an adjacency record is
   // read only for an entry point or a neighbor in an adjacency record that arrived without an error, at the base
-  // that the query gives.
+  // that the query gives. In ordered mode a partition claims its entry point only once the entry point is in the
+  // beam, so its first adjacency read must come after the last beat of the entry point's vector.
   always @(posedge clk_core) begin
     if (rst_core_n) begin
       for (int c = 0; c < 4; c++) begin
 
-        // Collect the neighbors of each good adjacency record
-        if (rvalid[c] && rready[c] && rlast[c] && rid[c][4:0] >= 16) begin
+        // Collect the neighbors of each good adjacency record, and note a good entry-point vector
+        if (rvalid[c] && rready[c] && rlast[c]) begin
           int owner;
+          bit good;
           owner = c + 4 * int'(rid[c][5]);
-          if (!burst_failed[c][rid[c]] && rresp[c] == 2'b00)
+          good = !burst_failed[c][rid[c]] && rresp[c] == 2'b00;
+          if (good && rid[c][4:0] >= 16)
             for (int beat = 0; beat < 8; beat++)
-              for (int m = 0; m < 4; m++)
-                listed[{owner[31:0], hbm.image[burst_word[c][rid[c]] + beat][64 * m +: 32]}] = 1'b1;
+              for (int m = 0; m < 4; m++) begin
+                logic [63:0] slot;
+                slot = hbm.image[burst_word[c][rid[c]] + beat][64 * m +: 64];
+                listed[{owner[31:0], slot[31:0]}] = 1'b1;
+                if (slot[31:0] != NO_NODE && current_lo <= slot[63:32] && slot[63:32] <= current_hi)
+                  wanted[{owner[31:0], slot[31:0]}] = 1'b1;
+              end
+          if (good && rid[c][4:0] < 16 && burst_node[c][rid[c]] == entry_of[owner])
+            entry_landed[owner] = 1'b1;
           burst_failed[c][rid[c]] = 1'b0;
         end else if (rvalid[c] && rready[c] && rresp[c] != 2'b00) begin
           burst_failed[c][rid[c]] = 1'b1;
@@ -436,30 +472,39 @@ module gsu_tb;
         if (arvalid[c] && arready[c]) begin
           int p;
           p = c + 4 * int'(arid[c][5]);
+          burst_failed[c][arid[c]] = 1'b0;
           if (arlen[c] == 8'd7) begin
             logic [31:0] offset;
+            logic [31:0] node;
             offset = araddr[c] - current_adj_base;
+            node = {8'd0, offset[31:8]} | current_alias;
             partition_lists[p]++;
-            if (offset[7:0] != 0 || !listed.exists({p[31:0], offset / 256}))
+            if (offset[7:0] != 0 || !listed.exists({p[31:0], node}))
               fail($sformatf("partition %0d read an adjacency record at %h, which is no listed node's at base %h", p,
                              araddr[c], current_adj_base));
+            if (query_ordered && !entry_landed[p])
+              fail($sformatf("partition %0d read an adjacency record in ordered mode before its entry point's vector",
+                             p));
             burst_word[c][arid[c]] = araddr[c] / 32;
-            burst_failed[c][arid[c]] = 1'b0;
           end else begin
+            logic [31:0] offset;
             logic [31:0] node;
             int set;
             bit held;
-            node = (araddr[c] - current_vec_base) / 128;
+            offset = araddr[c] - current_vec_base;
+            node = {7'd0, offset[31:7]} | current_alias;
+            burst_node[c][arid[c]] = node;
+            fetched[{p[31:0], node}] = 1'b1;
             set = 256 * p + int'(visited_index(node));
             held = 1'b0;
             foreach (slot_holders[set][k])
               held |= slot_holders[set][k] == node;
             partition_vectors[p]++;
             if (!listed.exists({p[31:0], node}))
-              fail($sformatf("partition %0d read the vector of node %0d, which no good record of the query lists", p,
+              fail($sformatf("partition %0d read the vector of node %h, which no good record of the query lists", p,
                              node));
             if (held)
-              fail($sformatf("partition %0d read the vector of node %0d again while its visited set holds it", p,
+              fail($sformatf("partition %0d read the vector of node %h again while its visited set holds it", p,
                              node));
             else if (slot_holders[set].size() < 4)
               slot_holders[set].push_back(node);
@@ -468,6 +513,22 @@ module gsu_tb;
       end
     end
   end
+
+  // Every in-range neighbor of a good record is either new or full, and then fetched, or visited, which means
+  // that an earlier lookup fetched it. So each of them must have been fetched by the time the result is complete.
+  function automatic void check_fetched();
+    int missed;
+    missed = 0;
+    checks++;
+    foreach (wanted[key])
+      if (!fetched.exists(key)) begin
+        if (missed < 3)
+          fail($sformatf("partition %0d never read the vector of node %h from a good record", key[63:32], key[31:0]));
+        missed++;
+      end
+    if (missed > 3)
+      fail($sformatf("%0d more in-range neighbors of good records never read", missed - 3));
+  endfunction
 
   // Offer queued queries back to back
   always @(negedge clk_core) begin
@@ -611,7 +672,7 @@ module gsu_tb;
     int base;
     int sum;
     header = case_queries[7 * q];
-    base = header[159:128] / 32 + 4 * node;
+    base = int'((header[159:128] + (node << 7)) / 32);
     sum = 0;
     for (int j = 0; j < 4; j++) begin
       logic [255:0] query_word;
@@ -661,6 +722,7 @@ module gsu_tb;
     for (int i = 0; i < 16; i++) begin
       logic [63:0] beat;
       logic [31:0] node;
+      logic [31:0] plain;
       logic [31:0] attribute;
       bit          known;
       beat = group[i];
@@ -676,9 +738,10 @@ module gsu_tb;
       if (beat[62:56] != 0)
         fail($sformatf("%s query %0d beat %0d: bits 62:56 set in %h", case_name, q, i, beat));
       known = 1'b0;
-      if (node < NODES) begin
-        known = attribute_known[node];
-        attribute = attribute_of[node];
+      plain = node & ~current_alias;
+      if (plain < NODES && (node & current_alias) == current_alias) begin
+        known = attribute_known[plain];
+        attribute = attribute_of[plain];
       end
       for (int p = 0; p < 8; p++) begin
         if (case_queries[7 * q + 1][32 * p +: 32] == node) begin
@@ -691,7 +754,7 @@ module gsu_tb;
       else if (!(lo <= attribute && attribute <= hi))
         fail($sformatf("%s query %0d beat %0d: node %0d attribute %h outside [%h, %h]", case_name, q, i,
                        node, attribute, lo, hi));
-      if (node < NODES && beat[55:32] != distance_of(q, node))
+      if (known && beat[55:32] != distance_of(q, node))
         fail($sformatf("%s query %0d beat %0d: node %0d distance %0d, expected %0d", case_name, q, i, node,
                        beat[55:32], distance_of(q, node)));
       if (i > 0 && beat[55:0] <= previous_key)
@@ -920,6 +983,9 @@ module gsu_tb;
   // resets
 
   task automatic power_on();
+    checks++;
+    if (core_cycle != 0 || ring_cycle != 0)
+      fail("power-on reset asserted after a clock edge");
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     trst_n = 1'b0;
@@ -1025,9 +1091,13 @@ module gsu_tb;
                      real'(case_info[7]) / 1000.0));
   endtask
 
-  // Run one query alone and check it
+  // Run one query alone in its case's mode and check it
   task automatic run_one(string name, int q);
+    logic [31:0] value;
     load_case(name);
+    ring_read(REG_CONTROL, value);
+    if (value[0] != case_ordered)
+      set_ordered(case_ordered);
     clear_results();
     queue_query(q, case_ordered);
     wait_results(1, 60000);
@@ -1153,9 +1223,137 @@ module gsu_tb;
     end
   endtask
 
+  // Copy every record to ALIAS_BASE with the mask set in each neighbor ID
+  task automatic alias_records(logic [31:0] mask);
+    for (int node = 0; node < NODES; node++) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        logic [255:0] word;
+        word = hbm.image[8 * node + beat];
+        for (int m = 0; m < 4; m++)
+          if (word[64 * m +: 32] != NO_NODE)
+            word[64 * m +: 32] = word[64 * m +: 32] | mask;
+        hbm.image[ALIAS_BASE / 32 + 8 * node + beat] = word;
+      end
+    end
+  endtask
+
+  // Repeat queries of a case with the mask set in every node ID
+  // The mask sets bits above the graph's 11-bit IDs, and its three high bytes XOR to zero, so no visited index
+  // moves and every set, verdict and result stays the same but for those bits. Both bases are moved back by the
+  // mask's own offset, so each address wraps modulo 2^32 to the same record or vector.
+  task automatic run_aliased(string name, int first, int count, logic [31:0] mask);
+    int start;
+    load_case(name);
+    start = case_count + 8;
+    alias_records(mask);
+    for (int i = 0; i < count; i++) begin
+      logic [255:0] header;
+      int q;
+      int a;
+      q = first + i;
+      a = start + i;
+      header = case_queries[7 * q];
+      header[127:96] = ALIAS_BASE - (mask << 8);
+      header[159:128] = header[159:128] - (mask << 7);
+      case_queries[7 * a] = header;
+      for (int p = 0; p < 8; p++)
+        case_queries[7 * a + 1][32 * p +: 32] = case_queries[7 * q + 1][32 * p +: 32] | mask;
+      for (int j = 2; j < 7; j++)
+        case_queries[7 * a + j] = case_queries[7 * q + j];
+      for (int j = 0; j < 16; j++) begin
+        logic [63:0] expected;
+        logic [63:0] reference;
+        expected = case_expected[16 * q + j];
+        reference = case_exhaustive[16 * q + j];
+        if (!expected[63])
+          expected[31:0] = expected[31:0] | mask;
+        if (!reference[63])
+          reference[31:0] = reference[31:0] | mask;
+        case_expected[16 * a + j] = expected;
+        case_exhaustive[16 * a + j] = reference;
+      end
+    end
+    $display("%s: queries %0d to %0d with node IDs ORed with %h", name, first, first + count - 1, mask);
+    alias_high = mask;
+    run_case(name, start, count, 60000);
+    alias_high = '0;
+  endtask
+
+  function automatic logic [31:0] node_at(logic [7:0] index, int high);
+    return {21'd0, 3'(high), index ^ 8'(high)};
+  endfunction
+
+  // Replace the record of a node in the copy at ALIAS_BASE
+  task automatic patch_record(logic [31:0] node, logic [31:0] neighbors [$]);
+    for (int beat = 0; beat < 8; beat++) begin
+      logic [255:0] word;
+      for (int m = 0; m < 4; m++) begin
+        logic [31:0] neighbor;
+        neighbor = 4 * beat + m < neighbors.size() ? neighbors[4 * beat + m] : NO_NODE;
+        word[64 * m +: 64] = {neighbor == NO_NODE ? 32'd0 : attribute_of[neighbor], neighbor};
+      end
+      hbm.image[ALIAS_BASE / 32 + 8 * node + beat] = word;
+    end
+  endtask
+
+  // Look a node up again while its word sits four writes deep in the pending table
+  // Eight back-to-back lookups put the word that deep: the node, four new nodes of other sets, two of those again,
+  // which hold off the writes without adding entries, and the node once more. Partition 0 leaves the word in
+  // way 0. Partition 1 first fills way 0 with its entry point and a neighbor, so the word goes to way 1, and it
+  // expands that neighbor second.
+  task automatic deep_bypass();
+    logic [31:0] entries [8];
+    logic [31:0] first [$];
+    logic [31:0] filled [$];
+    logic [31:0] second [$];
+    logic [255:0] header;
+    int q;
+    load_case("collide");
+    q = case_count + 8;
+    for (int p = 0; p < 8; p++)
+      entries[p] = case_queries[1][32 * p +: 32];
+    entries[0] = node_at(8'h30, 0);
+    entries[1] = node_at(8'h55, 0);
+    first = '{node_at(8'h11, 1), node_at(8'h22, 1), node_at(8'h33, 1), node_at(8'h44, 1), node_at(8'h33, 2),
+              node_at(8'h44, 1), node_at(8'h33, 1), node_at(8'h11, 1)};
+    filled = '{node_at(8'h55, 1)};
+    second = '{node_at(8'h55, 2), node_at(8'h66, 1), node_at(8'h77, 1), node_at(8'h88, 1), node_at(8'h77, 2),
+               node_at(8'h88, 1), node_at(8'h77, 1), node_at(8'h55, 2)};
+    alias_records('0);
+    patch_record(entries[0], first);
+    patch_record(entries[1], filled);
+    patch_record(filled[0], second);
+    header = case_queries[0];
+    header[31:16] = 16'd2;
+    header[63:32] = 32'h0000_0000;
+    header[95:64] = 32'hFFFF_FFFF;
+    header[127:96] = ALIAS_BASE;
+    case_queries[7 * q] = header;
+    for (int p = 0; p < 8; p++) begin
+      case_queries[7 * q + 1][32 * p +: 32] = entries[p];
+      case_queries[7 * q + 2][32 * p +: 32] = attribute_of[entries[p]];
+    end
+    for (int j = 3; j < 7; j++)
+      case_queries[7 * q + j] = case_queries[j];
+    for (int i = 0; i < 16; i++)
+      case_exhaustive[16 * q + i] = EMPTY;
+    $display("collide: nodes %0d and %0d looked up again four pending writes deep", first[0], second[0]);
+    set_ordered(1'b1);
+    clear_results();
+    queue_query(q, 1'b0);
+    wait_results(1, 20000);
+    expect_equal("lists read by partition 0", partition_lists[0], 2);
+    expect_equal("lists read by partition 1", partition_lists[1], 2);
+  endtask
+
   task automatic test_collide();
     run_case("collide", 0, 0, 60000);
     collide_hubs();
+    deep_bypass();
+
+    // Set the high bits of every visited tag in two halves
+    run_aliased("collide", 0, 4, 32'h07FF_F800);
+    run_aliased("collide", 0, 4, 32'hFF07_F800);
   endtask
 
   // Send a ring packet without judging it, for writes that a reset may cut
@@ -1840,6 +2038,11 @@ module gsu_tb;
     // Run more queries than the epoch holds
     $display("bist_epoch: epoch wrap");
     run_case("epoch", 0, 0, 60000);
+
+    // Revisit nodes at epochs 225 and 226, which set the top three epoch bits in every tag written
+    $display("bist_epoch: revisits at epochs 225 and 226");
+    run_case("epoch", 1, 221, 60000);
+    run_case("collide", 0, 2, 60000);
   endtask
 
   // Tell whether an SRAM path contains one of the comma-separated names

@@ -88,6 +88,12 @@ module port_checker (
     end
   end
 
+  always @(negedge trst_n) begin
+    #0.001;
+    if (!trst_n && tdo)
+      fail("tdo high just after trst_n fell");
+  end
+
   always @(posedge tck) begin
     if (!trst_n && tdo)
       fail("tdo high under trst_n");
