@@ -223,3 +223,20 @@ at the start of simulation, which was in progress at the time of the run.
 The top's clock balance was set up with the s2 figure of 246.7 ps for the
 partition's insertion. The 3 ps by which s3 differs was left in the top run
 t5.
+
+Fourth sign-off run of the partition (s4)
+=========================================
+
+After the testbench's reset change and new checks, and with the stale pending
+rows removed, the whole run on the same p5 layout (``--record``, 25 minutes)
+ended:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1230 s
+   OPEN  rtl          4 of 6 items passed, 1263 s
+   OPEN  mutants      1 of 2 items passed, 1494 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF OPEN beam_partition (not signed off): 25 passed; open: mutants, rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``mutants`` and ``rtl`` are the partition's only open checks.

@@ -3,5 +3,12 @@
 # Routing
 # Signals use M2 to M7, and M8 and M9 carry only the power mesh.
 
-# Legalization after repair reaches as far as in placement
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/placement_reach.tcl
+# Legalization after repair reaches as far as in placement, and the wide rule stays on the trunk and H-tree only
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_prepare.tcl
+
+# Global routing with the streams' overflow left to the detailed router
+# The 330 stream wires run on M7 over partitions 5 and 6, where M7 is the only free layer. Global routing kept about
+# 17,000 units of overflow there from its fifth to its twentieth iteration (run t5), while the M7 tracks over the two
+# partitions, between the straps, number about 2,000. The overflow is left to the detailed router, whose markers
+# sign-off then counts.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
