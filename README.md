@@ -11,60 +11,59 @@ The block is built in ASAP7 for 800 MHz with OpenROAD-flow-scripts.
 
 ![Routed beam partition](runs/beam_partition_routed.png)
 
-The picture is the routed partition of run p4 (SRAMs on the west and east
+The picture is the routed partition of run p5 (SRAMs on the west and east
 edges, pins on the north edge, signal wiring on M2 to M6). The design is
-**not signed off**. The partition is routed to GDS and has had one whole
-sign-off runs (s1, and s2 after the fixes that s1 called for), whose misses are listed in `signoff/pending`. The top is
-placed with its scan chains and clock tree but is not routed yet.
+**not signed off**. The partition is routed to GDS, and its whole sign-off run
+s4 ends OPEN with only `mutants` and `rtl` open (`signoff/pending`). The top
+is placed on the partition's final views with its own clock trunk, H-tree and
+register taps, and its hold is repaired; its global route finishes with
+overflow, and its detailed routing had not finished when this was written.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 800 MHz at SS, 5% OCV, 35 ps setup uncertainty, all four modes | routed: setup +174 ps at SS, hold +0.3 ps at FF, in func, shift, loc and bist | s2 |
-| Clock `clk_core`, top | as above | placed: one counter path at -41 ps fixed in RTL; not routed | t2 |
-| Throughput | at least 700 distances a kcycle | 455.9 (k = 8.14), missed | s1 |
-| Ordered mode | exact against the reference model | exact on every ordered case | s1 |
-| Bench coverage, partition | 90% of lines and branches | 99.8% of lines, 99.2% of branches; top 99.6% and 99.2% | s2, b3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 24 of 30 and 15 of 20; partition 23 of 30 and 16 of 20, missed | b3, s2 |
-| Partition cells | planned 24,000 (limit 1.5 times) | 51,156 at synthesis | s2 |
+| Clock `clk_core`, partition | 800 MHz at SS, 5% OCV, 35 ps setup uncertainty, all four modes | routed: setup +160 ps at SS, hold +5.4 ps at FF, in func, shift, loc and bist | s4 |
+| Clock `clk_core`, top | as above | after the tree: setup +12.8 ps, hold +9.2 ps (flow estimate); not routed | t5 |
+| Throughput | at least 700 distances a kcycle | 455.9 (k = 8.14), missed | s4 |
+| Ordered mode | exact against the reference model | exact on every ordered case | s4 |
+| Bench coverage | 90% of lines and branches | partition passes (s4); top 99.6% and 99.2% | s4, b3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 24 of 30 and 17 of 20, missed; top 24 of 30 and 15 of 20 (not rerun), missed | s4, b3 |
+| Partition cells | planned 24,000 (limit 1.5 times) | 51,156 at synthesis | s4 |
 | Top cells | planned 12,000 (limit 1.5 times) | 63,611 at synthesis, over the limit | t1 |
-| Partition outline | near square, 54% utilization | 143.64 um square (20,632 um2 die), 55.0% | s2 |
-| Top outline | rectangular, channels at most 12 um | 669.6 x 349.9 um, channels 10.78 to 10.82 um | t3 |
-| Clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition 247 ps and 57 ps alone; top registers about 830 ps after the pin with 527 ps of skew, missed | s2, c7 |
-| Static IR drop | partition 0.4%, top 2.0% (at workload power) | partition 0.33% (0.54% in s1 before the M5 pitch was halved); top grid alone 0.81% (estimate) | s2, ir1 |
-| Scan | 8 chains a partition, 4 at the top, within 2% | partition 1,295 to 1,296 flops; top 4,285 to 4,286 | p3, t3 |
-| Chain flush on netlists | pass | partition final netlist: pass; top placed netlist: pass | p4, t3 |
-| BIST on netlists | pass, and report a planted fault | 48 SRAMs pass and six planted faults reported, on the top's placed netlist | t3 |
-| Four-state after reset | no unknown control output | partition final netlist and top placed netlists pass (the partition failed in p3 until `result_last` got its reset) | p4, t3 |
-| SLVT share | at most 28% of cells | 18.5% (partition, placed) | p1 |
+| Partition outline | near square, 54% utilization | 143.64 um square (20,632 um2 die, 20,017 um2 core), 54.7% | s4 |
+| Top outline | rectangular, channels at most 12 um | 669.6 x 349.9 um (234,306 um2 die), channels 10.78 to 10.82 um, 17.1% of the area outside the partitions in cells | t5 |
+| Clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition 243.7 ps and 48 ps alone; top estimate after the tree about 640 ps to the registers, taps balanced within 7 ps of the partitions' depth; not yet measured on routed netlists | s4, t5 |
+| Clock slew | at most 60 ps at TT | partition 51.4 ps | s4 |
+| Static IR drop | partition 0.4%, top 2.0% (at workload power) | partition 0.334%; top grid alone 0.81% (estimate) | s4, ir1 |
+| Power | reported | partition 47.0 mW at the workload | s4 |
+| Scan | 8 chains a partition, 4 at the top, within 2% | partition 1,295 to 1,296 flops; top 4,285 to 4,286 | p5, t5 |
+| Chain flush on netlists | pass | partition final netlist of p5: pass; top placed netlist (t3): pass | p5, t3 |
+| BIST on netlists | pass, and report a planted fault | partition gate-level runs with planted faults pass (s4 gatesim); 48 SRAMs through the TAP on the top's placed netlist (t3) | s4, t3 |
+| Four-state after reset | no unknown control output | partition final netlist of p5: pass; top placed netlists (t3): pass | p5, t3 |
+| SLVT share | at most 28% of cells | 18.2% partition, 11.1% top (clock-tree databases) | t3 |
 
-The figures come from the runs listed in [runs/runs.rst](runs/runs.rst).
-The partition's p3 and s1 were built from commit de87f8c, and p4 and s2 from
-commit a620e82, which resets the partition's `result_last`, halves its M5 strap
-pitch and repairs slew with a margin.
+The figures come from the runs listed in [runs/runs.rst](runs/runs.rst) and
+the records beside it. The partition's p5 and s4 were built from commit
+74dca6e (RTL of a620e82), and the top's t5 from c7e592e onward.
 
 ## What is open
 
-- The top is not routed. Its global route stops on DRT-0073, no access point
-  for `bist_cmd[0]` of the two partitions in column 0, after the partitions
-  were moved onto the M5 track pitch.
-- The top's clock tree misses the insertion cap by far. The tree builder
-  balances the top's registers to the partitions' insertion behind a repeated
-  500 um trunk, and the gated branches leave 527 ps of skew. Hold is therefore
-  not repaired at the top in this pass (`flow/gsu_top/cts.mk`).
-- The partition's own tree takes 249 ps (mean) against the plan's 240 ps share,
-  so the top's share falls below 320 ps.
-- The partition misses one routing marker, output buffers on its eight
-  `scan_out` ports, a clock slew at TT by 0.9 ps, the mutant bar, gate
-  simulation from random starts and the RTL register match, each listed with
-  its cause in `signoff/pending`.
+- The top is not routed to GDS yet. Its global route leaves 30,694 units of
+  overflow (at most 4 in any cell), which is left to the detailed router; no
+  whole sign-off run of the top has been made.
+- The clock insertion through the hierarchy is estimated at about 640 ps
+  against the cap of 595 ps. The path from the port to the partition pins is
+  796 um in the built outline.
+- The partition's `rtl` check: 2,400 of 8,455 registers are not matched
+  between the RTL and the final netlist, because synthesis names the packed
+  arrays of structures differently. Equivalence of the synthesized and final
+  netlists passes.
+- Mutants at both levels are below the bar of 26 of 30. Each survivor is
+  traced in `runs/bench_coverage.rst`.
 - Throughput is 455.9 distances a kcycle against the goal of 700, and the
   top's synthesized cell count is over the limit.
-- The partition's `result_last` had no reset, which the four-state run
-  showed in p3. The reset is in the partition of p4, whose four-state run
-  passes. RTL freeze is not declared, because
-  the top has not been routed and its runs may call for further changes.
+- RTL freeze is not declared, because the top has not been routed.
 - `signoff/pending` lists each miss with its figure.
 
 ## Tools
