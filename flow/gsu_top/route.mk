@@ -12,3 +12,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_prepare.tcl
 # partitions, between the straps, number about 2,000. The overflow is left to the detailed router, whose markers
 # sign-off then counts.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# No repair after global routing
+# With the overflow left in, the incremental global route after repair_design ran for 53 minutes without a line of
+# output (run t5). Setup and hold are repaired after the clock tree (+12.8 ps and +9.2 ps there, flow estimate).
+export SKIP_INCREMENTAL_REPAIR = 1
