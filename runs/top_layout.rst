@@ -121,3 +121,36 @@ an M7 supply strap overflowed along the strap's whole column, since M7 is the
 only free layer over a partition. ``pins.tcl`` now keeps every north and south
 pin 0.1 um clear of the 129 M7 straps on each edge; a trial placement put 0 of
 424 M7 pins under a strap.
+
+Global routing of the top (t5)
+==============================
+
+With the edge pins off the straps and the ring, TAP and scan pins in the
+channel, global routing still kept about 17,000 units of overflow from its
+fifth iteration to its twentieth, most of it over partitions 5 and 6 near the
+north edge (stream wires) and in the west bay:
+
+::
+
+   se/congestion-15.rpt 13310 17045 [((300, 325), 5281), ((300, 300), 2266), ((200, 125), 1116), ...]
+   se/congestion-20.rpt 14002 17032 [((300, 325), 4865), ((300, 300), 2659), ((200, 125), 1126), ...]
+
+(cells of 50 by 25 um, overflow summed from the congestion reports). With
+``-allow_congestion`` it then spent each round of ten iterations dropping the
+wide rule from one leaf clock net (GRT-0273). With the rule kept on the trunk
+and H-tree only, it ended in 5 minutes:
+
+::
+
+   M2             1932878        559457           28.94%             4 /  0 / 12912
+   M4             1919009        620050           32.31%             4 /  0 / 10734
+   M6             1172563        351369           29.97%             4 /  0 / 3500
+   M7             1149234         36182            3.15%             0 /  2 / 383
+   Total         10516670       2493568           23.71%            12 / 12 / 30694
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+M7 carries only 3% of its capacity, so the stream wires were not routed over
+the partitions as planned, and the horizontal layers carry the overflow. The
+incremental route after the repair of slew and capacitance then ran 53 minutes
+with no output and was stopped; the run continues with no repair after global
+routing. Whether the detailed router clears this overflow is open.
