@@ -172,3 +172,57 @@ routing have run.
      - 0 (DRC), 1 (router)
      - 7,920
      - first_signoff.rst
+   * - p5
+     - beam_partition
+     - routed to GDS: clock pin inside the outline, SRAM gap, 24-sink leaves, scan_out buffers
+     - +160 (s4)
+     - 0
+     - +5.4 at FF (s4)
+     - 0
+     - 0
+     - 7,845 (54.7%)
+     - first_signoff.rst
+
+   * - s3
+     - beam_partition
+     - whole sign-off run on p5 (stale pending rows)
+     - +160
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,845
+     - first_signoff.rst
+
+   * - s4
+     - beam_partition
+     - whole sign-off run on p5 with the new bench, OPEN on mutants and rtl
+     - +160
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,845
+     - first_signoff.rst
+
+   * - t4
+     - gsu_top
+     - trial clock trees and global route on the p4 views
+     - +0.5 (after the tree)
+     - 
+     - -133 (no hold repair)
+     - about 54,000 units
+     - 
+     - 
+     - top_layout.rst
+
+   * - t5
+     - gsu_top
+     - placed, own clock tree, hold repaired, global route with overflow
+     - +12.8 (after the tree)
+     - 
+     - +9.2 (after the tree)
+     - 30,694 units
+     - 
+     - 
+     - top_layout.rst

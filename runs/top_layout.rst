@@ -154,3 +154,21 @@ the partitions as planned, and the horizontal layers carry the overflow. The
 incremental route after the repair of slew and capacitance then ran 53 minutes
 with no output and was stopped; the run continues with no repair after global
 routing. Whether the detailed router clears this overflow is open.
+
+With no repair after global routing, the stage stopped at its last
+incremental route, which takes no ``-allow_congestion``:
+
+::
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Detailed routing was not started, since 30,694 units of overflow are far from
+a route that the detailed router can be expected to close. The low use of M7
+points at the cause. The global router may block a lone free layer over a
+macro when the layer below it is obstructed and the layer above is outside the
+routing range, which is M7 over every partition here (obstructed up to M6,
+routing up to M7). That has not been tested. If it holds, the stream wires
+have no path over partitions 5 and 6, and the floorplan needs either the
+streams through a wider channel or the spine's east end, or an abstract that
+leaves the router a second layer over the partition.

@@ -16,8 +16,8 @@ edges, pins on the north edge, signal wiring on M2 to M6). The design is
 **not signed off**. The partition is routed to GDS, and its whole sign-off run
 s4 ends OPEN with only `mutants` and `rtl` open (`signoff/pending`). The top
 is placed on the partition's final views with its own clock trunk, H-tree and
-register taps, and its hold is repaired; its global route finishes with
-overflow, and its detailed routing had not finished when this was written.
+register taps, and its hold is repaired; its global route ends with
+overflow, and it is not routed.
 
 ## Targets and measured results
 
@@ -49,9 +49,12 @@ the records beside it. The partition's p5 and s4 were built from commit
 
 ## What is open
 
-- The top is not routed to GDS yet. Its global route leaves 30,694 units of
-  overflow (at most 4 in any cell), which is left to the detailed router; no
-  whole sign-off run of the top has been made.
+- The top is not routed. Its global route ends with 30,694 units of overflow
+  (at most 4 in any cell) and uses only 3% of M7, so the stream wires do not
+  run over partitions 5 and 6 as planned; detailed routing was not started,
+  and no GDS, final netlist or whole sign-off run of the top exists
+  (`runs/top_layout.rst`). The gate-level checks and flat timing on the final
+  netlists are therefore not run at the top.
 - The clock insertion through the hierarchy is estimated at about 640 ps
   against the cap of 595 ps. The path from the port to the partition pins is
   796 um in the built outline.
