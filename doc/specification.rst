@@ -877,7 +877,7 @@ scan ports are on the south edge.
     |  HBM   |   R0, pins face north                            |
     | entry  |   P0   | ch |   P1   | ch |   P2   | ch |   P3   |
     +--------+--------+----+--------+----+--------+----+--------+
-    southwest: clk_core, hbm*     south: ring_*, TAP, scan (between P1 and P2)
+    southwest: clk_core, hbm*     south: ring_*, TAP, scan (on M5, in the channel between P1 and P2)
 
 .. list-table::
    :header-rows: 1
@@ -945,7 +945,11 @@ partitions. The top is still sized by its wires.
 
 The query and result wires (about 330) would need 15 um of the 10.8 um channel
 between P5 and P6. They therefore run on M7, over P5 and P6, which route only
-up to M6.
+up to M6, and their pins stand on M7 clear of the M7 supply straps. The 98
+ring, TAP and scan pins fit the mouth of the channel between P1 and P2 on
+every other M5 track. In run t5 global routing did not take the stream wires
+over the partitions (M7 at 3% of its capacity) and ended with overflow, so
+this part of the floorplan is still open.
 
 Placed timing
 -------------
