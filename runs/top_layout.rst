@@ -172,3 +172,35 @@ routing up to M7). That has not been tested. If it holds, the stream wires
 have no path over partitions 5 and 6, and the floorplan needs either the
 streams through a wider channel or the spine's east end, or an abstract that
 leaves the router a second layer over the partition.
+
+Global routing trials on the t5 clock-tree database
+---------------------------------------------------
+
+Two global routes of two iterations each were run in scratch sessions on the
+t5 database, with the wide rule on the trunk and H-tree only, to test the
+cause above. They change nothing in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing layers
+     - M7 resources (original)
+     - M7 use
+     - Total overflow
+   * - M2 to M7 (as the flow)
+     - 1,703,610
+     - 2.1%
+     - 81,823
+   * - M2 to M8
+     - 3,384,826
+     - 2.3%, and M8 12.9%
+     - 1,579
+
+With M7 as the top routing layer, the router counts about half of M7's
+resources, which is M7 over the eight partitions, so the cause holds for
+resources. The second trial also put horizontal wires on M8 over the
+partitions, which the specification's limits reserve for the supply mesh
+(signals up to M7), so it is a diagnosis and not a fix. A third trial meant
+to give M8 no capacity (a layer adjustment of 1.0) left M8's resources at
+100% and repeated the second, so the share of the overflow that M7 alone
+would clear is not known yet.
