@@ -72,22 +72,32 @@ foreach marker $markers {
       continue
     }
     dict set reroute $name 1
-    # The wide rule on M5 breaks the layer's rectangles-only rule where a wide wire meets a via, and the router did
-    # not mend it in 64 iterations (run t7). Such a net keeps double spacing on every layer and double width on every
-    # layer but M5.
+    # The wide rule breaks a layer's rectangles-only rule where a wide wire meets a via, and the router did not mend
+    # it in 64 iterations on M5 (run t7) or in 24 on M4 (run t9). Such a net keeps double spacing on every layer, and
+    # double width on every layer but those of its markers.
     set rule [$net getNonDefaultRule]
-    if {$type eq "Rect Only" && $layer eq "M5" && $rule ne "NULL" && [$rule getName] eq "clock_spine"} {
-      dict set narrow $name 1
+    if {$type eq "Rect Only" && $rule ne "NULL" && [$rule getName] eq "clock_spine"} {
+      dict lappend narrow $name $layer
     }
   }
 }
 
-if {[dict size $narrow] > 0} {
-  create_ndr -name clock_spine_m5 -spacing {M2:M7 *2} -width {M2:M4 *2 M6:M7 *2}
-  foreach name [dict keys $narrow] {
-    assign_ndr -ndr clock_spine_m5 -net $name
-    puts "eco: $name takes the wide rule without the M5 width"
+# The spine rule of the clock tree: double width on M2 to M4 and on M6 and M7, double spacing on M2 to M7
+set spine_wide {M2 M3 M4 M6 M7}
+foreach name [dict keys $narrow] {
+  set dropped [lsort -unique [dict get $narrow $name]]
+  set width {}
+  foreach wide $spine_wide {
+    if {[lsearch -exact $dropped $wide] < 0} {
+      lappend width $wide *2
+    }
   }
+  set ndr clock_spine_no_[join $dropped _]
+  if {[$block findNonDefaultRule $ndr] eq "NULL"} {
+    create_ndr -name $ndr -spacing {M2:M7 *2} -width $width
+  }
+  assign_ndr -ndr $ndr -net $name
+  puts "eco: $name takes the wide rule without the width on [join $dropped {, }]"
 }
 
 # Take the wires off, and keep the guides, within which the router lays them again
