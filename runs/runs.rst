@@ -303,3 +303,25 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t9 (route)
+     - gsu_top
+     - detailed route (24 iterations), final without ECO
+     - -341 (s6)
+     -
+     - -112 (s6)
+     -
+     - 9
+     - 225,140 with the partitions (flow's final report)
+     - top_layout.rst
+
+   * - s6
+     - gsu_top
+     - whole sign-off run on t9 and p6: FAIL
+     - -341
+     -
+     - -142 (FF)
+     -
+     - 9 routing, 32 drc
+     -
+     - top_layout.rst

@@ -12,3 +12,17 @@ beam_partition,setup_slack_ns,0.160288
 beam_partition,synth_cells,51156
 beam_partition,timed_endpoints,85669
 beam_partition,wire_length_um,280506
+gsu_top,bench_distances_per_kcycle,455.9
+gsu_top,cell_area_um2,12067
+gsu_top,core_area_um2,239317
+gsu_top,die_area_um2,241538
+gsu_top,excepted_endpoints,58162
+gsu_top,exceptions,20
+gsu_top,hold_slack_ns,-0.499836
+gsu_top,max_delays_ns,21.8
+gsu_top,period_ns,1.25
+gsu_top,power_mw,399.201
+gsu_top,setup_slack_ns,-0.377502
+gsu_top,synth_cells,62017
+gsu_top,timed_endpoints,152292
+gsu_top,wire_length_um,1.41192e+06

@@ -522,3 +522,99 @@ now the north tap's clock net (``clknet_register_tap_north``) meet. Spreading
 the stream pins and the distributor's registers along the strip is the next
 change that this points to; it has not been made. t9 has not been routed in
 detail.
+
+Detailed route and final of t9
+==============================
+
+t9's detailed route ran from its global route (``5_1_grt.odb``) at 12
+threads, with the iterations capped at 24. It took 2 h 50 min (2 h 40 min in
+the router, peak 27.3 GB). The router's counts, from ``5_2_route.log``::
+
+   iteration   0      1      2     3    4    5    6    7    8 ... 18   19 ... 24
+   markers     38519  6220   4747  163  42   26   23   23   12 ... 12   9  ...  9
+
+The nine markers left are all ``Rect Only`` on M4, on two nets of the H-tree
+columns (six on ``clknet_h_column_0_1`` at x = 133.3 um, three on
+``clknet_h_column_2_1`` at x = 442.3 um), where a via meets the
+double-width spine wire. This is the fault that t7 showed on M5 and t9 had
+taken off that layer. The global route's overflow in the north strip did not
+become a marker. The ECO stage now drops the width of the rule on whichever
+layer a rect-only marker names (it did so on M5 alone before), and it still
+stops on an unparsed marker line (``eco-markers-bad-input``, run again).
+
+The ECO was not run on t9: on the partition it reworked the whole block,
+which here would have taken about as long as a first routing pass, and the
+whole sign-off run of the top had to start within the working session. The
+final stage therefore ran on the routed database as it was
+(``make gsu_top-final TOP_ECO=0``, 24 minutes: extraction, the flow's final
+report and the merge of the partitions' GDS), with the nine markers in it.
+
+The flow's final report gives 301,738 instances at the top (217,126 of them
+fill cells, 8 partitions), a standard-cell area of 225,140 um2 with the
+partitions' 165,060 um2, and a worst IR drop of 0.59% (3.72 mV) at SS.
+``gsu_top_routed.png`` is the picture of this database
+(``final_all.webp.png`` of the flow's final report); its white crosses are
+the markers.
+
+Project checks on the final netlists of p6 and t9
+-------------------------------------------------
+
+Each ran on ``build/beam_partition`` and ``build/gsu_top`` as the final
+stages wrote them:
+
+::
+
+   CHAIN FLUSH PASS: gsu_top, final.v
+   FOUR-STATE PASS: gsu_top, final.v
+   GATE BIST PASS: 48 SRAMs pass, and the planted faults show in exactly their fail bits
+   PASS final design checks
+   FAIL clock tree
+
+The final design check passed all its items: SLVT 19.3% in the partition,
+12.6% at the top and 18.3% over the whole design (at most 28%); partition
+utilization 54.7%; channels 10.78 to 10.82 um (at most 12); partition chains
+1,295 to 1,296 flops, the top's threaded chains 10,360 to 10,368 and its own
+chains 4,285 to 4,286 (0.02% apart).
+
+The clock tree check failed on all four items (``make -C tests/checks
+clock-tree-check``, flat session at SS)::
+
+   FAIL  clk_core insertion delay: 655.9 to 1025.1 ps from the port over 99949 sinks (48 SRAMs), at most 595
+   FAIL  clk_core skew over every sink: 369.2 ps, at most 100
+   FAIL  plan budget from the port to a partition pin: 484.2 to 574.8 ps (latest u_partition_0), at most 320
+   FAIL  plan budget inside a partition: up to 345.0 ps (u_partition_0), at most 240
+         u_partition_0: pin 574.8 ps, then up to 345.0 ps inside, own sinks 806.7 to 919.9 ps
+         u_partition_2: pin 489.0 ps, then up to 332.9 ps inside, own sinks 719.3 to 821.9 ps
+         top registers: 655.9 to 1025.1 ps
+
+Three causes can be read from this. The routed trunk and H-tree reach the
+partition pins 160 to 250 ps later than the plan's 320 ps: the four trunk
+buffers each drive about 134 um, and in sign-off's timing of s6 each of
+those stages takes 60 to 94 ps at SS (the hold path of
+``hbm3_arready`` in ``timing/func/SS/hold.rpt``). The H-tree is not balanced: the pins
+of the outer columns (partitions 0, 1, 4 and 5) are 80 to 90 ps later than
+those of the inner ones. And the top's own registers hang 3 to 5 buffer levels
+below their register taps, since each tap serves up to 1,200 sinks over a
+wide area, so they reach up to 1,025 ps, about 100 ps after the partitions'
+flops. Inside the partition the latest sink named (345 ps after the pin) is
+the lockup latch of chain 3; the spread inside was not broken down further. The fix is a
+rebuilt top tree (shorter, balanced H-tree legs with stronger drive, and
+register taps split by area to the partitions' depth); it changes the tree
+stage and every later stage of the top, and has not been made.
+
+First whole sign-off run of the top (s6)
+----------------------------------------
+
+``signoff run signoff/gsu_top.toml -j 12 --record`` on t9's final database
+(no ECO) and p6's views ended ``SIGNOFF FAIL``: 16 checks passed (among them
+design, bench, coverage, equiv, rtl, placement, macros, grid, power, ir,
+corners, parasitics, sdc, constrained); failed: gatesim, structure,
+crossings, routing, drc, slack, clocks, electrical, exceptions; open:
+mutants, size, levels, goals. Each miss has a row in ``signoff/pending``
+with its figure and cause. Its figures are in ``signoff.csv``. The flat
+timing script ran in all four modes at SS and FF and failed (func SS:
+partition to partition setup -63 ps, partition to top hold -48 ps). The
+``exceptions`` items and the remaining flat-timing reports have not yet been
+read. After the run, the top configuration got ``[[crossing]]`` entries from
+the specification's crossing table and an allowance for the constant bits
+62 to 56 of ``result_tdata``; neither has been run yet.
