@@ -59,6 +59,15 @@ the records beside it. The partition's p5 and s4 were built from commit
 
 ## What is open
 
+- The top was routed in t9 (9 rect-only markers on M4, no ECO) and signed off
+  once as a whole (s6, `runs/top_layout.rst`): SIGNOFF FAIL, with slack
+  (setup -341 ps, hold -142 ps), clocks (insertion 656 to 1,025 ps against
+  595, skew 369 ps), electrical, gatesim, drc, routing, structure,
+  crossings and exceptions failing, each in `signoff/pending`. Chain flush,
+  four-state, gate BIST and the final design checks pass on the final
+  netlists; the clock tree and flat timing scripts fail. The lines below
+  this item describe the state before t9's route.
+
 - The top's detailed route (t7) ends with 8 violations: six rect-only
   markers on M5 on two double-width trunk nets and two shorts of one
   distributor net in the north strip. t9, which removes the cause of the
