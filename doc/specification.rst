@@ -1190,7 +1190,11 @@ asynchronously asserted reset, so that no port offers or accepts a transfer
 while the logic behind it is in reset. The core reset synchronizer drives
 those gates from separate copies of its second stage, one for the HBM pins and
 one for the stream pins, so that no output path passes through the core's
-reset tree. In ``test_mode`` a multiplexer after each synchronizer passes the
+reset tree. The core's own second stage has seven copies, one for each group
+of loads (the eight partitions, the read fabric, the query distributor, the
+expansion dedupe, the result merge, the register ring and the BIST
+controller). All copies sample the one first stage on the same edge, so they
+release in the same cycle, and each stands by the loads that it drives. In ``test_mode`` a multiplexer after each synchronizer passes the
 reset pin straight through, so that scan controls the reset while the
 synchronizer flops stay off the chains.
 
@@ -1661,6 +1665,14 @@ Changes after freeze
   valid bit that stays low, so no value that the specification defines
   changes; the bench passes with the same figure (455.9 distances per
   kcycle).
+* ``reset_sync`` and ``gsu_top``: the core reset synchronizer's second stage
+  has one copy for each group of loads (see Resets). The reason is the top's
+  sign-off run t11s, in which every setup miss of the functional mode at SS
+  but three input paths (270 endpoints, worst -147 ps at the ring's holding
+  gate) started at the one second stage, which drove the whole die. The
+  copies release on the same edge as the one register did, so no cycle of
+  any reset sequence moves; the bench passes with the same figure (455.9
+  distances per kcycle).
 
 At freeze the partition's outline is 143.64 by 143.64 um (20,632 um² of die)
 and the top's is 669.60 by 360.72 um (241,538 um² of die). These outlines are

@@ -83,15 +83,24 @@ module gsu_top
 );
 
   // resets
-  logic core_rst_n;
   logic ring_rst_n;
   logic test_mode;
 
-  reset_sync u_core_reset (
+  // The core reset's second stage has one copy for each group of loads
+  // (partitions, fabric, distributor, dedupe, merge, ring, BIST controller),
+  // so that no one register drives the whole die. With one copy, every setup
+  // miss of the routed top in the functional mode started at it (270 endpoints,
+  // worst -147 ps at the ring's holding gate, sign-off run t11s).
+  localparam int CORE_RESET_COPIES = 7;
+  logic [CORE_RESET_COPIES-1:0] core_rst_copy_n;
+
+  reset_sync #(
+    .COPIES(CORE_RESET_COPIES)
+  ) u_core_reset (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_rst_copy_n)
   );
 
   reset_sync u_ring_reset (
@@ -227,7 +236,7 @@ module gsu_top
 
   beam_partition u_partition_0 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd0),
     .mem_req_valid(mem_req_valid[0]),
     .mem_req_addr(mem_req_addr[0]),
@@ -269,7 +278,7 @@ module gsu_top
 
   beam_partition u_partition_1 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd1),
     .mem_req_valid(mem_req_valid[1]),
     .mem_req_addr(mem_req_addr[1]),
@@ -311,7 +320,7 @@ module gsu_top
 
   beam_partition u_partition_2 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd2),
     .mem_req_valid(mem_req_valid[2]),
     .mem_req_addr(mem_req_addr[2]),
@@ -353,7 +362,7 @@ module gsu_top
 
   beam_partition u_partition_3 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd3),
     .mem_req_valid(mem_req_valid[3]),
     .mem_req_addr(mem_req_addr[3]),
@@ -395,7 +404,7 @@ module gsu_top
 
   beam_partition u_partition_4 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd4),
     .mem_req_valid(mem_req_valid[4]),
     .mem_req_addr(mem_req_addr[4]),
@@ -437,7 +446,7 @@ module gsu_top
 
   beam_partition u_partition_5 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd5),
     .mem_req_valid(mem_req_valid[5]),
     .mem_req_addr(mem_req_addr[5]),
@@ -479,7 +488,7 @@ module gsu_top
 
   beam_partition u_partition_6 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd6),
     .mem_req_valid(mem_req_valid[6]),
     .mem_req_addr(mem_req_addr[6]),
@@ -521,7 +530,7 @@ module gsu_top
 
   beam_partition u_partition_7 (
     .clk_core(clk_core),
-    .rst_sync_n(core_rst_n),
+    .rst_sync_n(core_rst_copy_n[0]),
     .partition_id(3'd7),
     .mem_req_valid(mem_req_valid[7]),
     .mem_req_addr(mem_req_addr[7]),
@@ -578,7 +587,7 @@ module gsu_top
 
   read_fabric u_fabric (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_copy_n[1]),
     .port_rst_n(hbm_port_rst_n),
     .scan_en(scan_en),
     .hbm_arvalid(hbm_arvalid),
@@ -608,7 +617,7 @@ module gsu_top
 
   query_distributor u_distributor (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_copy_n[2]),
     .port_rst_n(stream_port_rst_n),
     .scan_en(scan_en),
     .query_tvalid(query_tvalid),
@@ -630,7 +639,7 @@ module gsu_top
 
   expansion_dedupe u_dedupe (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_copy_n[3]),
     .scan_en(scan_en),
     .query_start(query_start),
     .ordered(ordered),
@@ -647,7 +656,7 @@ module gsu_top
 
   result_merge u_merge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_copy_n[4]),
     .port_rst_n(stream_port_rst_n),
     .scan_en(scan_en),
     .query_start(query_start),
@@ -673,7 +682,7 @@ module gsu_top
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .clk_core(clk_core),
-    .rst_core_n(core_rst_n),
+    .rst_core_n(core_rst_copy_n[5]),
     .scan_en(scan_en),
     .event_distance(event_distance),
     .event_expansion(event_expansion),
@@ -703,7 +712,7 @@ module gsu_top
 
   mbist_controller u_mbist (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_copy_n[6]),
     .scan_en(scan_en),
     .bist_mode(bist_mode),
     .bist_start(bist_start),

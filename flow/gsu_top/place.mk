@@ -17,3 +17,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_REACH) $(LEGALIZE_R
 # Scan chains
 # The chains are stitched by location once global placement has placed every flop.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Repair margins
+# Every repair from placement on aims below the limits. Sign-off read 1,292 slew misses at SS on t11 (run t11s), where
+# the flow repaired with no margin and never against routed wires; the partition's 10% left none (run s5).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10

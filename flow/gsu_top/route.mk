@@ -20,10 +20,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # the markers left, and sign-off counts any that stay.
 export DETAILED_ROUTE_END_ITERATION = 24
 
-# No repair after global routing
-# With the overflow left in, the incremental global route after repair_design ran for 53 minutes without a line of
-# output (run t5). Setup and hold are repaired after the clock tree (+12.8 ps and +9.2 ps there, flow estimate).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing
+# With no repair there (t5 to t11), the routed clock came 90 to 180 ps later than the tree stage's estimate, and
+# sign-off of t11 read setup -147 ps, hold -155 ps and 1,292 slew misses (run t11s), which the ECO stage alone had
+# to mend. t11's global route left no overflow, so the flow now repairs slew, capacitance, setup and hold against the
+# global routes' parasitics, with the port budgets counted again from the routed mean clock arrival
+# (route_prepare.tcl). An earlier incremental route after repair, with overflow left in, had run for 53 minutes
+# without a line of output (run t5).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # No antenna repair after global routing
 # The kit has no antenna diode, so the repair can insert nothing, and the global routes were gone after it when the

@@ -75,3 +75,24 @@ if {[info commands ::global_route_spine] eq ""} {
     return $result
   }
 }
+
+# Port budgets from the routed clock
+# The port budgets count from the registers' mean clock arrival (at_mean_arrival). The flow estimates the global
+# routes' parasitics before its repair, and the constraints are then read again, so that the budgets follow the
+# routed tree, and the parasitics are estimated once more for the loads that the constraints set.
+if {!$::env(SKIP_INCREMENTAL_REPAIR) && [info commands ::repair_design_helper_stock] eq ""} {
+  rename ::repair_design_helper ::repair_design_helper_stock
+  proc ::repair_design_helper {} {
+    set ::clock_tree_built 1
+    source $::env(PROJECT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    puts "route_prepare: constraints read again against the global routes' clock"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    puts "route_prepare: before the repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+    ::repair_design_helper_stock
+  }
+  # The incremental routes after the repair may leave what overflow the first route left
+  grt::set_allow_congestion 1
+}
