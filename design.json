@@ -17,6 +17,7 @@
     "rtl/read_fabric.sv",
     "rtl/register_ring.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_fanout.sv",
     "rtl/response_buffer.sv",
     "rtl/result_merge.sv",
     "rtl/sorted_beam.sv",

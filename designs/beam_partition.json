@@ -39,6 +39,7 @@
       "rtl/jtag_tap.sv",
       "rtl/mbist_controller.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_fanout.sv",
       "rtl/cdc_sync.sv",
       "rtl/clock_gate.sv",
       "tb/hbm_model.sv",

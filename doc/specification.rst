@@ -1190,11 +1190,16 @@ asynchronously asserted reset, so that no port offers or accepts a transfer
 while the logic behind it is in reset. The core reset synchronizer drives
 those gates from separate copies of its second stage, one for the HBM pins and
 one for the stream pins, so that no output path passes through the core's
-reset tree. The core's own second stage has seven copies, one for each group
-of loads (the eight partitions, the read fabric, the query distributor, the
-expansion dedupe, the result merge, the register ring and the BIST
-controller). All copies sample the one first stage on the same edge, so they
-release in the same cycle, and each stands by the loads that it drives. In ``test_mode`` a multiplexer after each synchronizer passes the
+reset tree. The core synchronizer reaches its own loads through seven
+registered copies (``reset_fanout``), one for each group of loads: the eight
+partitions, the read fabric, the query distributor, the expansion dedupe, the
+result merge, the register ring and the BIST controller. All copies load the
+one synchronized reset on the same edge, so the core's units assert and
+release together, one edge after the synchronizer and so one edge after the
+HBM and stream pin gates at the earliest, which is harmless because each valid
+and ready behind those gates comes from a register that is still in reset.
+Each copy stands by the loads that it drives, and carries no asynchronous
+clear, so the raw reset reaches the synchronizers alone. In ``test_mode`` a multiplexer after each synchronizer and each copy passes the
 reset pin straight through, so that scan controls the reset while the
 synchronizer flops stay off the chains.
 
@@ -1250,9 +1255,9 @@ Minimum lengths
      - 32 ``clk_core`` cycles (40 ns in ``func``)
      - the top's registers, the partitions behind their boundary register, the
        spine and pin buffers, the core side of the crossings, and the HBM reads
-     - 2 edges for the registers (top at the first, partitions at the second)
-       and 3 edges for a core-side toggle to load its settled synchronizer
-       output
+     - 3 edges for the registers (the reset copies at the first, the top at
+       the second, partitions at the third) and 4 edges for a core-side toggle
+       to load its settled synchronizer output
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles (40 ns)
      - the ring node with at most one packet in flight, the registers, and the
@@ -1266,7 +1271,7 @@ Minimum lengths
      - the pulse width of the TAP registers' asynchronous clear, which the
        timing sign-off checks
 
-The core reset needs 3 edges for the block itself. The minimum of 32 leaves a
+The core reset needs 4 edges for the block itself. The minimum of 32 leaves a
 wide margin and gives the HBM controller 32 edges of ARESETn to drop its
 outstanding reads. The ring reset needs all 4 of its cycles. The TAP reset
 needs no clock at all, and one ``tck`` period keeps it independent of whether
@@ -1665,14 +1670,16 @@ Changes after freeze
   valid bit that stays low, so no value that the specification defines
   changes; the bench passes with the same figure (455.9 distances per
   kcycle).
-* ``reset_sync`` and ``gsu_top``: the core reset synchronizer's second stage
-  has one copy for each group of loads (see Resets). The reason is the top's
-  sign-off run t11s, in which every setup miss of the functional mode at SS
-  but three input paths (270 endpoints, worst -147 ps at the ring's holding
-  gate) started at the one second stage, which drove the whole die. The
-  copies release on the same edge as the one register did, so no cycle of
-  any reset sequence moves; the bench passes with the same figure (455.9
-  distances per kcycle).
+* ``reset_fanout`` and ``gsu_top``: the core reset synchronizer reaches its
+  loads through a registered copy for each group of loads (see Resets). The
+  reason is the top's sign-off run t11s, in which every setup miss of the
+  functional mode at SS but three input paths (270 endpoints, worst -147 ps at
+  the ring's holding gate) started at the synchronizer's second stage, which
+  drove the whole die. The core's units now assert and release one edge
+  later, together; the block needs 4 edges of the 32-cycle minimum core reset
+  where it needed 3. Copies of the second stage alone, fed from one first
+  stage, were tried first and rejected by sign-off's crossings check (a
+  synchronizer's first stage must feed one flip-flop).
 
 At freeze the partition's outline is 143.64 by 143.64 um (20,632 um² of die)
 and the top's is 669.60 by 360.72 um (241,538 um² of die). These outlines are

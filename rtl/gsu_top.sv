@@ -86,19 +86,29 @@ module gsu_top
   logic ring_rst_n;
   logic test_mode;
 
-  // The core reset's second stage has one copy for each group of loads
+  // The core reset reaches its loads through a registered copy for each group
   // (partitions, fabric, distributor, dedupe, merge, ring, BIST controller),
-  // so that no one register drives the whole die. With one copy, every setup
-  // miss of the routed top in the functional mode started at it (270 endpoints,
-  // worst -147 ps at the ring's holding gate, sign-off run t11s).
+  // so that no one register drives the whole die. With the synchronizer alone
+  // driving every load, every setup miss of the routed top in the functional
+  // mode but three input paths started at it (270 endpoints, worst -147 ps at
+  // the ring's holding gate, sign-off run t11s).
   localparam int CORE_RESET_COPIES = 7;
+  logic                         core_rst_n;
   logic [CORE_RESET_COPIES-1:0] core_rst_copy_n;
 
-  reset_sync #(
-    .COPIES(CORE_RESET_COPIES)
-  ) u_core_reset (
+  reset_sync u_core_reset (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
+  reset_fanout #(
+    .COPIES(CORE_RESET_COPIES)
+  ) u_core_reset_fanout (
+    .clk(clk_core),
+    .rst_pin_n(rst_core_n),
+    .rst_sync_n(core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_rst_copy_n)
   );

@@ -102,9 +102,9 @@ reason = "asynchronous clear of the TAP with no release synchronizer (design rev
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.ring_out_data[22]"]
+from = ["u_ring.ring_out_data"]
 to = ["scan_out"]
-reason = "the last flop of one of the top's own scan chains; scan_out is read only while chains shift, and carries no data in the functional and BIST modes"
+reason = "a ring output register that ends one of the top's own scan chains (which bit follows from the stitch by placement); scan_out is read only while chains shift, and carries no data in the functional and BIST modes"
 
 [[crossing]]
 scheme = "other"

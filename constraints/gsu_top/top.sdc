@@ -105,8 +105,23 @@ set scan_outputs [get_ports scan_out*]
 set scan_budget [expr {($sdc_mode eq "shift" ? 0.4 : 0.1) * $core_period}]
 set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max $scan_budget $scan_outputs
-set_output_delay {*}$core_edge -min 0 $scan_outputs
+# In shift every clock comes from the one tester clock, and a scan output counts from the mean clock arrival of the
+# domain whose register ends its chain. Chain 8 of run t11 ended on a register of the ring, which is clocked about
+# 350 ps before the core's mean arrival, and its output hold missed by 346 ps against clk_core's (sign-off run t11s).
+foreach port $scan_outputs {
+  set edge $core_edge
+  if {$sdc_mode eq "shift"} {
+    set ends [find_timing_paths -to $port -unconstrained -path_delay max]
+    if {[llength $ends] > 0} {
+      set launch [get_property [lindex $ends 0] startpoint_clock]
+      if {$launch ne "" && [get_name $launch] eq "clk_ring"} {
+        set edge $ring_edge
+      }
+    }
+  }
+  set_output_delay {*}$edge -max $scan_budget $port
+  set_output_delay {*}$edge -min 0 $port
+}
 
 # Asynchronous resets
 set resets [get_ports {rst_core_n rst_ring_n trst_n}]

@@ -132,8 +132,8 @@ GDS. A later RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names the reason. Coverage joined the CI runs at
 freeze. Two changes followed, in `read_fabric` (the first response stage's
 clock gate enables, for the setup miss of sign-off run s6) and in the core
-reset synchronizer (a copy of its second stage for each group of loads, for
-the setup misses of sign-off run t11s), listed under "Changes after freeze"
+reset (a registered copy of the synchronized reset for each group of loads,
+for the setup misses of sign-off run t11s), listed under "Changes after freeze"
 in the specification.
 
 ## Tools
