@@ -53,3 +53,34 @@ tree stage's own report, against p6:
 
 A probe of p7's tree database (placement estimate, SS) put the registers at
 223 to 284 ps (5th to 95th percentile 240 to 273 ps) over 72 clock gates.
+
+Route, final stage and views of p7
+==================================
+
+p7's detailed route ran at eight threads from its global route (1 hour 45
+minutes, 19.6 GB at its peak). Violations after each iteration::
+
+   18,355  2,665  2,017  75  6  6  0
+
+The session that started it ended after the router had written its database
+and before the stage's fill and report steps, so the route stage's stamp was
+missing. Those steps (``do-5_3_fillcell do-5_route do-5_route.sdc``) ran
+alone under the stage runner with the route stage's own inputs, which had
+not changed, and the final stage and the three views followed
+(``make beam_partition-views-final``, each corner's view in a session of its
+own).
+
+A probe of p7's final database with its extracted parasitics at SS, the one
+that read p6, gives each register's clock arrival:
+
+::
+
+                                   p6 (final)    p7 (final)
+   registers                       10,366        10,326
+   min / p5 / median / p95 / max   226/237/253/266/276   207/230/245/262/274 ps
+   mean                            252.3         245.0 ps
+
+For p6, sign-off's mean clock arrival was 246.7 ps (run s2), 5.6 ps below
+the probe. The top's tree stage balances to the partition's arrival
+(``PARTITION_CLOCK_LATENCY``), which is now 239.4 ps for p7, p6's sign-off
+figure moved by the difference between the two probes.

@@ -274,11 +274,16 @@ if {$repair} {
   puts "eco: [llength $repaired_nets] repaired nets routed again globally"
 }
 
-# Take the wires off every other signal and clock net too, and keep their guides
+# Take the wires off every other signal and clock net too, and keep their guides, after a large repair
 # With the wires of t11's 14,583 repaired nets alone taken off, the router's first pass met the old wires over the
 # 7,430 new cells and counted 1.5 million violations at 30%, with 28 GB in use, and was stopped. From guides alone,
-# the route of the same database had 33,940 after its first pass.
-if {$repair} {
+# the route of the same database had 33,940 after its first pass, and took the route stage's three hours. A repair
+# of up to ECO_FULL_REROUTE_CELLS new cells (1,000 unless set) reroutes only the nets that it touched.
+set full_reroute_cells [expr {[info exists ::env(ECO_FULL_REROUTE_CELLS)] ? $::env(ECO_FULL_REROUTE_CELLS) : 1000}]
+if {$repair && $new_cells <= $full_reroute_cells} {
+  puts "eco: $new_cells new cells, at most $full_reroute_cells: the other nets keep their wires"
+}
+if {$repair && $new_cells > $full_reroute_cells} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
