@@ -69,6 +69,87 @@ proc pad_branch {block target_name index} {
   $pad setPlacementStatus PLACED
   assign_ndr -ndr clock_spine -net [$output getName]
 }
+# Split wide leaves
+# The tree builder gave one leaf buffer of the south pin strip 31 registers spread over 149 um of the strip's one
+# row, and sign-off read 111.8 ps of clock slew at TT there (u_ring/error_count[1], 56 pins over the limit of 60 ps,
+# run t11s); 48 leaf nets of t11 had their sinks over more than 60 um. A leaf net whose sinks, all registers, clock
+# gates or macros, spread over more than CTS_LEAF_SPAN um (half perimeter) is cut along its longer side into groups
+# of as nearly equal extent as the sinks allow, and each further group gets a buffer of the leaf driver's own cell,
+# fed from the driver's input net and placed at the group's centre, so that every sink keeps its depth in the tree.
+proc split_wide_leaves {block span_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span_limit * $dbu}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    set sinks {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
+        set pure 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$pure || [llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $limit} continue
+    lappend leaves [list $net $driver_inst $sinks $dx $dy]
+  }
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net driver_inst sinks dx dy
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    set groups [expr {min([llength $sinks], int(ceil(($dx + $dy) / double($limit))))}]
+    set input_net [[$driver_inst findITerm A] getNet]
+    set master [$driver_inst getMaster]
+    set per [expr {double([llength $sinks]) / $groups}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $sinks [expr {int(round($g * $per))}] [expr {int(round(($g + 1) * $per)) - 1}]]
+      if {[llength $members] == 0} continue
+      set cx [expr {round([tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / double([llength $members]))}]
+      if {$g == 0} {
+        $driver_inst setLocation $cx $cy
+        $driver_inst setPlacementStatus PLACED
+        continue
+      }
+      set name clkbuf_split_$::clock_split_count
+      set buffer [odb::dbInst_create $block $master $name]
+      set buffer_net [odb::dbNet_create $block clknet_split_$::clock_split_count]
+      incr ::clock_split_count
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "Clock leaves: %s, %d sinks over %.0f by %.0f um, in %d groups" [$net getName] [llength $sinks] \
+      [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] $groups]
+  }
+  puts "Clock leaves: [llength $leaves] leaf nets over $span_limit um split, $added buffers added"
+  return [llength $leaves]
+}
+# Groups of equal count can still spread too far where the sinks bunch, so the split runs again on its own new leaves
+set ::clock_split_count 0
+for {set pass 0} {$pass < 4 && [split_wide_leaves $block $::env(CTS_LEAF_SPAN)] > 0} {incr pass} {}
+
 if {[info exists ::clock_trunk_middle_net]} {
   set latency $::env(PARTITION_CLOCK_LATENCY)
   set pads 0

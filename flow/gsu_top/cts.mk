@@ -47,3 +47,8 @@ export CTS_TRUNK_NDR = 1
 # partition. The stock tree's 527 ps of skew had stopped hold repair at the buffer limit (RSZ-0060, run t3).
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+
+# Leaf span
+# A leaf net whose sinks spread over more than this many um (half perimeter) is split among buffers of its driver's
+# cell (clock_balance.tcl); the south strip's leaves had reached 149 um and 111.8 ps of clock slew at TT (run t11s).
+export CTS_LEAF_SPAN = 60
