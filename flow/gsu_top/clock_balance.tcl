@@ -31,7 +31,9 @@ proc tap_registers {block tap_name} {
         lappend pending [[$inst findITerm GCLK] getNet]
       } elseif {[regexp {^(BUF|INV)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match SDFH* $master_name]} {
+      } elseif {[regexp {^(SDFH|DFF)} $master_name]} {
+        # Scan flops, and the flops off the chains (the synchronizers with their asynchronous clear): t12's north
+        # strip tap drove only a reset synchronizer's two flops
         lappend pins [$inst getName]/CLK
       }
     }
@@ -86,6 +88,8 @@ proc split_wide_leaves {block span_limit} {
     if {$driver eq "NULL"} continue
     set driver_inst [$driver getInst]
     if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    # Only the tree builder's own buffers and earlier splits; the trunk, the taps and the delay buffers stay whole
+    if {![regexp {^clkbuf_(leaf_|[0-9]+_|split_)} [$driver_inst getName]]} continue
     set sinks {}
     set pure 1
     foreach iterm [$net getITerms] {
@@ -161,6 +165,9 @@ if {[info exists ::clock_trunk_middle_net]} {
     # one tap needed ten delay buffers.
     for {set step 0} {$step < 64} {incr step} {
       lassign [branch_arrivals $block $register_pins] partition_pins registers register_count
+      if {$register_count == 0} {
+        utl::error FLW 948 "Register tap $tap reaches no register."
+      }
       set error [expr {$registers - ($partition_pins + $latency)}]
       puts [format "Clock balance: %s, partition pins %.1f ps + %.1f ps inside, registers' median %.1f ps over %d, off by %+.1f ps" \
         $tap $partition_pins $latency $registers $register_count $error]
