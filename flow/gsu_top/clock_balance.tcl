@@ -31,9 +31,9 @@ proc tap_registers {block tap_name} {
         lappend pending [[$inst findITerm GCLK] getNet]
       } elseif {[regexp {^(BUF|INV)} $master_name]} {
         lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(SDFH|DFF)} $master_name]} {
-        # Scan flops, and the flops off the chains (the synchronizers with their asynchronous clear): t12's north
-        # strip tap drove only a reset synchronizer's two flops
+      } elseif {[regexp {^(SDFH|DFF|DLL)} $master_name]} {
+        # Scan flops, and the flops and latches off the chains (the synchronizers, and the chains' lockup latches):
+        # t12's north strip tap drove no scan flop
         lappend pins [$inst getName]/CLK
       }
     }
@@ -166,7 +166,11 @@ if {[info exists ::clock_trunk_middle_net]} {
     for {set step 0} {$step < 64} {incr step} {
       lassign [branch_arrivals $block $register_pins] partition_pins registers register_count
       if {$register_count == 0} {
-        utl::error FLW 948 "Register tap $tap reaches no register."
+        set loads {}
+        foreach iterm [[[[$block findInst $tap] findITerm Y] getNet] getITerms] {
+          lappend loads "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+        }
+        utl::error FLW 948 "Register tap $tap reaches no register; its net holds [join $loads {, }]."
       }
       set error [expr {$registers - ($partition_pins + $latency)}]
       puts [format "Clock balance: %s, partition pins %.1f ps + %.1f ps inside, registers' median %.1f ps over %d, off by %+.1f ps" \
