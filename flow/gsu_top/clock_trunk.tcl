@@ -8,6 +8,13 @@ namespace eval clock_trunk {
   variable count 0
   variable nets {}
   variable taken {}
+  # The well taps stand fixed in the rows, and a buffer put on one stopped the tree stage's placement check
+  # (clkbuf_register_tap_north over a tap cell, DPL-0033, run t12), so the buffers step past them as past each other
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} continue
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Put a cell on the nearest row at a point; detailed placement legalizes it
