@@ -84,3 +84,38 @@ For p6, sign-off's mean clock arrival was 246.7 ps (run s2), 5.6 ps below
 the probe. The top's tree stage balances to the partition's arrival
 (``PARTITION_CLOCK_LATENCY``), which is now 239.4 ps for p7, p6's sign-off
 figure moved by the difference between the two probes.
+
+Whole sign-off of p7 (p7s)
+==========================
+
+``signoff run`` of the partition, every check, on p7's final files through a
+configuration that points at p7's build folder (three threads, 2 hours
+8 minutes). Its verdict lines:
+
+::
+
+   PASS  crossings, equiv, power, routing, macros, coverage, bench, electrical, parasitics,
+         corners, slack, ir, exceptions, clocks, constrained, sdc, gatesim, drc, and the rest
+   FAIL  rtl          6 of 7 items passed, 6758 s
+         fail pending/*: nothing fails under the pending row beam_partition:rtl: remove the row
+   OPEN  mutants      1 of 2 items passed, 7642 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   FAIL  record       12 of 15 items passed, 0 s
+         fail power_mw: 45.969, recorded as 47.035 (within 0.941)
+         fail synth_cells: 48629, recorded as 51156 (within 1.02e+03)
+         fail wire_length_um: 2.6989e+05, recorded as 2.8051e+05 (within 5.61e+03)
+
+The ``rtl`` check now passes in full on the final netlist, so its pending
+row goes once the hand-off moves to p7, and the recorded figures of
+``runs/signoff.csv`` are p6's. ``scripts/record_figures.py`` writes a
+level's rows from a sign-off report; given p7's report for ``gsu_top`` it
+stopped, as it must, on the other level's report. What is left open on p7 is
+the mutant score, as on p6.
+
+p7's figures at SS in the functional mode: setup +175.2 ps, hold +36.6 ps
+(+1.6 ps at FF, the worst corner), clock skew 64.4 ps, port skew 29.1 ps,
+clock slew 44.8 ps at TT, 0 router and 0 DRC violations, IR drop 0.33%, and a
+mean clock arrival at the port registers of 228.7 ps at SS. The top's tree
+stage for t12 had been balanced to 239.4 ps, an estimate from the probe of
+all registers above, so t12's own registers are clocked about 11 ps later
+than p7's port registers would want; the next tree takes 228.7 ps.
