@@ -112,9 +112,10 @@ foreach port $scan_outputs {
   set edge $core_edge
   if {$sdc_mode eq "shift"} {
     set ends [find_timing_paths -to $port -unconstrained -path_delay max]
-    if {[llength $ends] > 0} {
+    # Before the chains are stitched a scan output is tied low, and its path has no launching clock
+    if {[llength $ends] > 0 && [lindex $ends 0] ne "NULL"} {
       set launch [get_property [lindex $ends 0] startpoint_clock]
-      if {$launch ne "" && [get_name $launch] eq "clk_ring"} {
+      if {$launch ni {"" NULL} && [get_name $launch] eq "clk_ring"} {
         set edge $ring_edge
       }
     }
