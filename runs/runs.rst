@@ -469,3 +469,25 @@ routing have run.
      - 3 routing
      -
      - top_layout.rst
+
+   * - p7s
+     - beam_partition
+     - whole sign-off of p7 (route 0 markers): every check passes but the mutant score; rtl passes
+     - +175.2
+     - 0
+     - +1.6 (FF)
+     -
+     - 0
+     - 7,745
+     - partition_rebuild.rst
+
+   * - t12
+     - gsu_top
+     - synthesis to global route on p7, with the registered reset copies; the incremental route after the repair stopped on the overflow (GRT-0232)
+     - -222.5 (global route, flow's mode, before its repair)
+     -
+     - -92.4 (same)
+     - 1,682
+     -
+     -
+     - top_layout.rst

@@ -14,15 +14,17 @@ The block is built in ASAP7 for 800 MHz with OpenROAD-flow-scripts.
 The picture is the routed partition of run p5 (SRAMs on the west and east
 edges, pins on the north edge, signal wiring on M2 to M6). The design is
 **not signed off**. The partition is routed to GDS, and its whole sign-off run
-s4 ends OPEN with only `mutants` and `rtl` open (`signoff/pending`); s5,
-on the same layout rebuilt in a new build folder (p6), gave the same figures.
-The top is routed to GDS on the partition's final views (run t9, 669.6 by
-360.72 um, pin strips along its north and south edges, its own clock trunk,
-H-tree and register taps), with 9 detailed-route markers left, and its
-first whole sign-off run (s6) ends SIGNOFF FAIL; every miss stands in
-`signoff/pending`. Since s6, the top's structure, crossings and gate-level
-checks pass on t9, and t10 and t11 rebuild the top with the one RTL change
-after freeze and a repaired tree stage (`runs/top_layout.rst`).
+on p7 (the partition rebuilt with the RTL's register names kept in
+synthesis, run p7s) passes every check but the mutant score, which stays
+open in `signoff/pending`, with the `rtl` check now passing and the figures
+of `runs/signoff.csv` taken from p7s. The top is routed to GDS on p6's final
+views (t9 and t11, 669.6 by 360.72 um, pin strips along its north and south
+edges, its own clock trunk, H-tree and register taps); its first whole
+sign-off run (s6, on t9) ends SIGNOFF FAIL, and the checks run on t11 (t11s)
+still miss slack, clocks, electrical and routing; every miss stands in
+`signoff/pending`. t12 rebuilds the top on p7 with a second change after
+freeze (the core reset through registered copies) and reached global
+routing (`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -33,21 +35,21 @@ flow's final report; the white cross marks its three markers).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 800 MHz at SS, 5% OCV, 35 ps setup uncertainty, all four modes | routed: setup +160 ps at SS, hold +5.4 ps at FF, in func, shift, loc and bist | s4, s5 |
+| Clock `clk_core`, partition | 800 MHz at SS, 5% OCV, 35 ps setup uncertainty, all four modes | routed p7: setup +175.2 ps at SS, hold +1.6 ps at FF (+36.6 ps at SS), in func, shift, loc and bist | p7s |
 | Clock `clk_core`, top | as above | routed t11, no ECO: setup -147 ps (func, SS) and -176 ps (shift, SS), hold -155 ps (func, FF) and -346 ps at `scan_out[8]` (shift), missed; t9 had setup -341 ps and hold -142 ps (func) | t11s, s6 |
 | Throughput | at least 700 distances a kcycle | 455.9 (k = 8.14), missed | s4 |
 | Ordered mode | exact against the reference model | exact on every ordered case | s4 |
 | Bench coverage | 90% of lines and branches | top 99.6% of lines and 99.2% of branches, partition 99.8% and 99.2%; run in CI since RTL freeze | cov1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 24 of 30 and 17 of 20, missed; top 24 of 30 and 15 of 20, missed | s4, b5 |
-| Partition cells | planned 24,000 (limit 1.5 times) | 51,156 at synthesis | s4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 24 of 30 (3 others proved equivalent) and 17 of 20, missed; top 24 of 30 and 15 of 20, missed | p7s, b5 |
+| Partition cells | planned 24,000 (limit 1.5 times) | 48,629 at synthesis (51,156 before synthesis kept the register names) | p7s |
 | Top cells | planned 12,000 (limit 1.5 times) | 63,611 at synthesis, over the limit | t1 |
-| Partition outline | near square, 54% utilization | 143.64 um square (20,632 um2 die, 20,017 um2 core), 54.7% | s4 |
+| Partition outline | near square, 54% utilization | 143.64 um square (20,632 um2 die, 20,017 um2 core), 54.2% | p7s |
 | Die area and utilization | reported at RTL freeze | partition 20,632 um2 die, 55% of the core in the flow's final report; top 241,538 um2 die, 73% of the core with the eight partitions counted as cells (flow's placement report) | p6, t8 |
 | Top outline | rectangular, channels at most 12 um, pin strips of at least 4 um | 669.6 x 360.72 um (241,538 um2 die), channels 10.78 to 10.82 um, pin strips 5.4 um; `scripts/check_floorplan.py` passes 24 of 24 on the placed top | t7 |
-| Clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition 243.7 ps and 48 ps alone; through the hierarchy on the final netlists 655.9 to 1,025.1 ps and 369.2 ps of skew, missed; port skew at the top 186 ps (at most 62.5) | s4, t9, s6 |
-| Clock slew | at most 60 ps at TT | partition 51.4 ps; top 112 ps at `u_tap/test_mode`, missed | s4, s6 |
-| Static IR drop | partition 0.4%, top 2.0% (at workload power) | partition 0.334%; top 1.22% on VDD and 1.06% on VSS | s4, s6 |
-| Power | reported | partition 47.0 mW, top 399.2 mW at the workload (TT) | s4, s6 |
+| Clock insertion and skew | at most 595 ps and 100 ps through the hierarchy | partition 228.7 ps (mean at its port registers) and 64.4 ps alone (p7s); through the hierarchy on the final netlists 655.9 to 1,025.1 ps and 369.2 ps of skew, missed; port skew at the top 167 ps (at most 62.5) | p7s, t9, t11s |
+| Clock slew | at most 60 ps at TT | partition 44.8 ps; top 111.8 ps at `u_ring/error_count[1]`, missed | p7s, t11s |
+| Static IR drop | partition 0.4%, top 2.0% (at workload power) | partition 0.334%; top 1.22% on VDD and 1.06% on VSS | p7s, s6 |
+| Power | reported | partition 46.0 mW, top 399.2 mW at the workload (TT) | p7s, s6 |
 | Scan | 8 chains a partition, 4 at the top, within 2% | partition 1,295 to 1,296 flops; top 4,285 to 4,286 | p5, t7 |
 | Chain flush on netlists | pass | partition final netlist: pass; top final netlist (12 chains): pass | p5, t7, t9 |
 | BIST on netlists | pass, and report a planted fault | partition gate-level runs with planted faults pass (s4 gatesim); 48 SRAMs through the TAP on the top's final netlist, clean and with planted faults | s4, t7, t9 |
@@ -59,70 +61,59 @@ The figures come from the runs listed in [runs/runs.rst](runs/runs.rst) and
 the records beside it. The partition's p5 and s4 were built from commit
 74dca6e (RTL of a620e82), the top's t7 from 88694c8 onward, t9 and s6 from
 07ce751, gatesim_t9 from 977a751 (on t9's netlists), and t10 from e4e81d8 onward.
+p7 was built with the flow of 8122b18, and p7s ran on it with the sign-off
+configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
+its tree stage and global route ran at f963384.
 
 ## What is open
 
-- The top's sign-off (s6 on t9, SIGNOFF FAIL). Still failing there: slack
-  (setup -341 ps in func at SS, hold -142 ps at FF and -500 ps in shift),
-  clocks (port skew 186 ps against 62.5, clock slew 112 ps at
-  `u_tap/test_mode`), electrical (2,537 slew misses on the copied clock
-  gates' test enables, one unbuffered scan input), routing (9 markers),
-  drc (32 markers beside the double-width clock nets, in the 496 windows
-  that the run read) and exceptions (6 exceptions that match no path, since
-  fixed, see t11s below). The ECO stage, which repairs slew, capacitance, setup and hold against
-  the routed database's own parasitics, has not yet completed a run (t11
-  below). Structure, crossings and the
-  gate-level runs pass on t9 since s6.
+- The top's sign-off. Its first whole run (s6, on t9) ended SIGNOFF FAIL.
+  The checks run on t11 (t11s: slack, clocks, electrical, routing,
+  exceptions) put setup at -147 ps in func at SS (270 endpoints, all but
+  three from the core reset synchronizer) and -176 ps in shift, hold at
+  -155 ps at FF and -346 ps at `scan_out[8]` in shift, 1,292 slew misses at
+  SS, port skew at 167 ps (at most 62.5), clock slew at 111.8 ps at TT (at
+  most 60) and 3 routing markers; the exceptions check passes. drc was
+  last read on t9 (32 markers in 496 windows). The ECO stage, which repairs
+  against the routed database's own parasitics, has not completed a run:
+  on t11 its detailed route met the old wires over 7,430 new cells and was
+  stopped, so it now reroutes every net after a repair of more than 1,000
+  cells, and only the touched nets after a smaller one.
+- Changes made for those misses and not yet measured on a routed top:
+  the core reset through seven registered copies (the second change after
+  freeze), the reset bound of one tester cycle in shift, scan outputs in
+  shift budgeted from the domain that ends their chain (on t11's final
+  database `scan_out[8]` then holds with +174 ps), repair after global
+  routing with the budgets read again from the routed clock, a 15% slew
+  margin, leaf nets of the tree split where their sinks spread over more
+  than 60 um, and the clock gates' guard in the tree stage.
+- t12, the top rebuilt on p7 with all of these, reached global routing
+  with 1,682 units of overflow (M6 1,344 and M7 312), nearly all in the
+  north pin strip west of the query pins: the io placer packed the 256
+  `query_tdata` pins into 288.6 to 327.0 um, at the west end of their
+  region, while the query distributor's beat registers stand from 188.3 to
+  297.4 um, so the query wires run west along the 5.4 um strip (t11 had no
+  overflow). The flow's repair against the global routes then took 50
+  minutes (1,421 buffers for 1,012 slew misses), and the incremental route
+  after it stopped on that overflow (GRT-0232), so t12 ends at its global
+  route, with no routed database. The next build also
+  balances the tree to p7's sign-off mean arrival at its port registers
+  (228.7 ps; t12 took 239.4 ps from a probe of all its registers).
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
-  and 369.2 ps of skew on t9's final netlists, against 595 and 100. The
-  four west partitions are clocked about 85 ps after the four east ones.
-  Part of it came from one H-tree root net that the clock net repair split
-  unevenly; with a root buffer for each half, a tree-stage trial puts the
-  eight pins within 3 ps of one another in the placement estimate, and in
-  t11's global route the west pins are still 27 to 35 ps late (t10: about
-  70). The trunk alone
-  reaches the H-tree root later than the plan's 320 ps for the whole way to
-  the partition pins. The top's own
-  registers sit 3 to 5 buffer levels below their register taps, and the
-  fabric's gated data registers need about 11,000 hold buffers after the
-  change after freeze. The flat timing script fails with them (func SS:
-  setup -451 ps at the top, partition to partition -63 ps).
-- t11 (the top rebuilt from the tree stage with a root buffer for each
-  H-tree half) routed to 3 markers with no global overflow, but its ECO's
-  detailed route met the old wires over 7,430 new cells (1.5 million
-  violations a third of the way through its first pass) and was stopped.
-  The ECO stage now reroutes every net from its guides, which has not run
-  yet, and t11 was finished without the ECO. Its tree leaves one copied
-  clock gate (`u_merge/g_entry[36].u_gate/u_icg_copy_0`) with its clock pin
-  unconnected, so 28 registers of the merge have no clock: the flat timing
-  script reports them on t11's final netlists. The tree-stage trial ctsk
-  shows the same fault on another copy (`g_entry[24]`), and all clock gates
-  are connected until `clock_tree_synthesis` runs. The tree stage now puts
-  such a gate back on its tree and stops if any gate or register is left
-  without a clock; t11 keeps the fault. A sign-off
-  run of t11 (slack, clocks, electrical, routing, exceptions; t11s) puts
-  setup at -147 ps (t9: -341), hold at -155 ps at FF, 1,292 slew misses at
-  SS (t9: 2,537), 3 routing markers (t9: 9) and port skew at 167 ps (t9:
-  186), and its exceptions check passes, so the constraints of the TAP
-  crossings and shift synchronizers now match paths in every mode.
-- The next top build has its tree stage changed and tried on t11's
-  placement: a register tap for each kind of sink and every clock gate
-  ICGx4 SLVT (5th to 95th percentile of the top's registers 72 ps apart
-  against 121, 9,451 hold buffers against 11,023), and the trunk and
-  H-tree globally routed on M6 and M7 (95th percentile 914 ps against 981
-  with global routes). It has not been built.
-- The partition's `rtl` check: 2,400 of 8,455 registers are not matched
-  between the RTL and p6's final netlist, because synthesis named some
-  unpacked arrays as wider rows. Synthesis now maps them word by word, and
-  the check passes (6 of 6) on the partition rebuilt with it (p7, checked on
-  its floorplan database). The hand-off and the top still use p6 until
-  both levels are rebuilt.
-- Mutants at both levels are below the bar of 26 of 30 (24 of 30 each; the
-  top's draw was run again after the change after freeze with the same
-  result). Each survivor is traced in `runs/bench_coverage.rst`.
+  and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
+  the script stops at the 28 merge registers that the tree left without a
+  clock, a fault that the tree stage now repairs and checks. The trunk
+  alone reaches the H-tree root later than the plan's 320 ps for the whole
+  way to the partition pins, and the top's own registers sit 3 to 5 buffer
+  levels below their register taps. Flat timing on t11 and p6 (func):
+  setup -147.2 ps at the top and -36.7 ps across the partition crossings at
+  SS, hold -176.1 ps at the top, -42.1 ps across the crossings and
+  -16.5 ps inside one partition at FF, where the partition alone held with
+  +5.4 ps; the cause of that last gap was not traced.
+- Mutants at both levels are below the bar of 26 of 30 (24 of 30 each).
+  Each survivor is traced in `runs/bench_coverage.rst`.
 - Throughput is 455.9 distances a kcycle against the goal of 700, and the
   top's synthesized cell count is over the limit.
-- `signoff/pending` lists each miss with its figure.
 
 ## RTL freeze
 
