@@ -491,3 +491,14 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - pinx
+     - gsu_top
+     - t12's floorplan placed again with the stream pin region widened west to the middle of partition 4, and routed globally without a tree (trial; control on t12's placement: 1,964)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - top_layout.rst

@@ -93,7 +93,10 @@ its tree stage and global route ran at f963384.
   `query_tdata` pins into 288.6 to 327.0 um, at the west end of their
   region, while the query distributor's beat registers stand from 188.3 to
   297.4 um, so the query wires run west along the 5.4 um strip (t11 had no
-  overflow). The flow's repair against the global routes then took 50
+  overflow; a trial with the pin region widened west to the middle of
+  partition 4 routed globally with none, against 1,964 for t12's own
+  placement in the same probe, but the registers followed the pins west,
+  away from the plan's pin place). The flow's repair against the global routes then took 50
   minutes (1,421 buffers for 1,012 slew misses), and the incremental route
   after it stopped on that overflow (GRT-0232), so t12 ends at its global
   route, with no routed database. The next build also
