@@ -135,7 +135,12 @@ in the specification.
 The project needs the installed `signoff` command, which is its sign-off
 (`signoff help` describes it), together with OpenROAD, OpenROAD-flow-scripts
 (`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the ASAP7
-platform. `make model` needs Debian's `rumur`, which `.ci/run` installs.
+platform. `make model`, which CI does not run, needs Debian's `rumur`
+(`apt-get install rumur`); CI checks the Python reference model alone.
+The CI entry `.ci/run` fails by name on any of the tools above that is
+missing. On 3800e03 it passed all nine steps in a fresh clone with an empty
+HOME, on three cores beside the flow (the bench, mutants and coverage took
+69 minutes of it).
 
 ## Use
 
