@@ -126,10 +126,13 @@ foreach port $scan_outputs {
 
 # Asynchronous resets
 set resets [get_ports {rst_core_n rst_ring_n trst_n}]
-# Bound each reset from its pin to its synchronizer, or to every register while test_mode bypasses the synchronizers, within one clk_core cycle
-# In shift that cycle is the tester's 10 ns: the pin then drives every register through the bypass, and with the
-# functional 1.25 ns the path to the ring's holding gate missed by 176 ps (sign-off run t11s).
-set_max_delay $core_period -ignore_clock_latency -from $resets
+# Bound each reset from its pin to its synchronizer, or to every register while test_mode bypasses the synchronizers, within one clock cycle of its source
+# In the test modes (shift and loc) the tester drives the resets as static levels and changes them only between
+# patterns, in its own 10 ns cycle, while the pin drives every register through the bypass. With the functional
+# 1.25 ns the path to the ring's holding gate missed by 176 ps in shift (sign-off run t11s) and in loc (flat timing
+# on t11).
+set reset_bound [expr {$sdc_mode in {shift loc} ? 10000.0 : $core_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets ;# no hold check on an asynchronous input
 
 # Clock crossings
@@ -186,7 +189,7 @@ if {$tap_modes_free} {
 # A reset or a TAP register can force an output without a clock edge of the port's own domain. Its bound of one clk_core cycle applies at the pin, so each port's output delay is added back to it. Without this, the 4 ns ring output delay left a 1.25 ns bound negative.
 # The TAP's registers and the path from a reset to tdo reach an output only with the mode registers free.
 foreach {outputs external} [list $hbm_outputs 550 $stream_outputs 625 $ring_outputs 4000 $scan_outputs $scan_budget] {
-  set_max_delay [expr {$core_period + $external}] -ignore_clock_latency -from $resets -to $outputs
+  set_max_delay [expr {$reset_bound + $external}] -ignore_clock_latency -from $resets -to $outputs
   if {$tap_modes_free} {
     set_max_delay [expr {1250 + $external}] -ignore_clock_latency -from [get_clocks tck] -to $outputs
   }
