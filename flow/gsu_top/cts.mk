@@ -26,11 +26,10 @@ export CTS_TRUNK_OFFSET = 15
 export CTS_GATE_PATCH = 50
 
 # Balance between the top's registers and the partitions' flops
-# The partition's own insertion delay is its sign-off mean clock arrival at SS. For p6 that was 0.2467 ns (run s2),
-# where a probe of the final database with its parasitics read 252.3 ps; the same probe reads 245.0 ps on p7, whose
-# clock gates are ICGx4, so p7's is taken as 246.7 - 7.3 = 239.4 ps. Delay buffers of SLVT, like the tree's, scale
-# with it across corners.
-export PARTITION_CLOCK_LATENCY = 239.4
+# The partition's own insertion delay is its sign-off mean clock arrival at SS: 0.2287 ns on p7 (run p7s). t12 was
+# balanced to 239.4 ps, estimated from a probe of all p7's registers before p7s. Delay buffers of SLVT, like the
+# tree's, scale with it across corners.
+export PARTITION_CLOCK_LATENCY = 228.7
 export CTS_PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export CTS_PAD_TOLERANCE = 6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
