@@ -99,7 +99,9 @@ its tree stage and global route ran at f963384.
   away from the plan's pin place). The flow's repair against the global routes then took 50
   minutes (1,421 buffers for 1,012 slew misses), and the incremental route
   after it stopped on that overflow (GRT-0232), so t12 ends at its global
-  route, with no routed database. The next build also
+  route, with no routed database. t13 holds the beat registers in a region
+  under the planned query pins instead, balances the tree to 228.7 ps, and
+  was started from synthesis; its placement passed with the region. The next build also
   balances the tree to p7's sign-off mean arrival at its port registers
   (228.7 ps; t12 took 239.4 ps from a probe of all its registers).
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
