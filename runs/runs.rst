@@ -502,3 +502,14 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t13
+     - gsu_top
+     - synthesis to the tree stage on p7 with the beat registers held under the query pins and the tree balanced to 228.7 ps; the first global route was still removing overflow at the end of the session
+     - +11.5 (after the tree)
+     -
+     - +9.0 (after the tree)
+     - not seen
+     -
+     -
+     - top_layout.rst
