@@ -505,11 +505,11 @@ routing have run.
 
    * - t13
      - gsu_top
-     - synthesis to the tree stage on p7 with the beat registers held under the query pins and the tree balanced to 228.7 ps; the first global route was still removing overflow at the end of the session
+     - synthesis to the tree stage on p7 with the beat registers held under the query pins and the tree balanced to 228.7 ps; first global route 60,167 units of overflow (M6 40,255), stopped
      - +11.5 (after the tree)
      -
      - +9.0 (after the tree)
-     - not seen
+     - 60,167
      -
      -
      - top_layout.rst

@@ -101,9 +101,11 @@ its tree stage and global route ran at f963384.
   after it stopped on that overflow (GRT-0232), so t12 ends at its global
   route, with no routed database. t13 holds the beat registers in a region
   under the planned query pins instead, balances the tree to 228.7 ps, and
-  was started from synthesis; its placement passed with the region, and
-  its first global route was still working off overflow (it had dropped
-  the wide rule from the H-tree's west root net) when the session ended. The next build also
+  was started from synthesis; its placement passed with the region, but
+  its first global route left 60,167 units of overflow (40,255 on M6),
+  mostly over partition 5, so the region as it stands is no fix and t13
+  was stopped before its repair. The stream pins and their registers are
+  the first thing the next build has to settle. The next build also
   balances the tree to p7's sign-off mean arrival at its port registers
   (228.7 ps; t12 took 239.4 ps from a probe of all its registers).
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
