@@ -14,12 +14,6 @@ export PLACE_DENSITY = 0.55
 export LEGALIZE_REACH = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_REACH) $(LEGALIZE_REACH)}
 
-# Query pins and their registers
-# The query distributor's beat registers are held under the query pins in the north strip's top rows
-# (stream_region.tcl), whose 4.86 um are 18 rows.
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/gsu_top/stream_region.tcl
-export STREAM_REGION_HEIGHT = 4.86
-
 # Scan chains
 # The chains are stitched by location once global placement has placed every flop.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
