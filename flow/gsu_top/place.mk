@@ -14,6 +14,11 @@ export PLACE_DENSITY = 0.55
 export LEGALIZE_REACH = 100
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_REACH) $(LEGALIZE_REACH)}
 
+# Query distributor
+# The distributor is held in the middle of the spine, under the stream pins' region (spine_region.tcl), ahead of the
+# global placement without pins.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/gsu_top/spine_region.tcl
+
 # Scan chains
 # The chains are stitched by location once global placement has placed every flop.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
