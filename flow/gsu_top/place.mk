@@ -16,10 +16,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZE_REACH) $(LEGALIZE_R
 
 # Query distributor
 # The distributor is held at the spine's north edge, under the middle of the stream pins' region (spine_region.tcl),
-# ahead of the global placement without pins. Its 199 um2 of cells at 40% over 60 rows take a region about 31 um wide.
+# ahead of the global placement without pins. Its 199 um2 of cells at 35% over 60 rows take a region about 35 um wide.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/gsu_top/spine_region.tcl
 export DISTRIBUTOR_REGION_HEIGHT = 16.2
-export DISTRIBUTOR_REGION_DENSITY = 0.4
+export DISTRIBUTOR_REGION_DENSITY = 0.35
 
 # Scan chains
 # The chains are stitched by location once global placement has placed every flop.

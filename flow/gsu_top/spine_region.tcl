@@ -55,8 +55,23 @@ if {$registers != 257} {
   utl::error FLW 965 "Found $registers beat registers of the query distributor, not 257."
 }
 set width [expr {$area / $::env(DISTRIBUTOR_REGION_DENSITY) / $::env(DISTRIBUTOR_REGION_HEIGHT)}]
-set x0 [expr {$centre - round($width * $dbu / 2)}]
-set x1 [expr {$centre + round($width * $dbu / 2)}]
+# The region's sides stand on the rows' site grid. Off the grid, detailed placement put cells across its side and its
+# region check then failed (DPL-0008, 11 cells; t15's first placement).
+set row ""
+foreach candidate [$block getRows] {
+  set origin [$candidate getOrigin]
+  if {[lindex $origin 1] >= $y0 && [lindex $origin 1] < $y1} {
+    set row $candidate
+    break
+  }
+}
+if {$row eq ""} {
+  utl::error FLW 966 "No row in the spine between [expr {$y0 / double($dbu)}] and [expr {$y1 / double($dbu)}] um."
+}
+set site_origin [lindex [$row getOrigin] 0]
+set site_width [[$row getSite] getWidth]
+set x0 [expr {$site_origin + $site_width * int(ceil(($centre - $width * $dbu / 2 - $site_origin) / double($site_width)))}]
+set x1 [expr {$site_origin + $site_width * int(floor(($centre + $width * $dbu / 2 - $site_origin) / double($site_width)))}]
 
 set region [odb::dbRegion_create $block spine_distributor_region]
 $region setRegionType INCLUSIVE
