@@ -120,7 +120,7 @@ proc clock_trunk::run {prefix input points} {
 # Split a clock gate whose registers spread wide into one copy for each patch of registers
 # A gate drives one tree from where it stands, and the fabric's and the distributor's gates reach registers up to
 # 365 um apart, which put their registers 300 ps behind the ungated ones. Each copy takes the same enable and test
-# enable, and stands at the middle of its patch.
+# enable, and stands at the middle of its patch, as does the original gate.
 proc clock_trunk::split_gates {patch} {
   variable block
   variable dbu
@@ -167,6 +167,22 @@ proc clock_trunk::split_gates {patch} {
       incr index
       incr copies
     }
+
+    # Move the original gate to the middle of the patch that it keeps
+    # Left where global placement put it, between all its registers, the gate was hung on the register tap nearest
+    # to that place and then legalized beside its own patch, up to 220 um away: channel 3's first response stage
+    # had its skid gate at x 222 um in placement, kept the patch at the west bay, and stood at x 25 um on tap 1's
+    # tree (x 292 um) after the tree stage, behind a 116 ps slew, its registers 141 ps after the port registers' mean
+    # and 73 ps short of hold at FF (t15's tree database).
+    set sum_x 0.0
+    set sum_y 0.0
+    set kept [dict get $patches [lindex $keys 0]]
+    foreach iterm $kept {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    place [expr {$sum_x / [llength $kept] / $dbu}] [expr {$sum_y / [llength $kept] / $dbu}] $inst
   }
   puts "clock_trunk: split $split clock gates into $copies more copies, one for each ${patch} um patch of registers"
 }
