@@ -87,27 +87,25 @@ its tree stage and global route ran at f963384.
   routing with the budgets read again from the routed clock, a 15% slew
   margin, leaf nets of the tree split where their sinks spread over more
   than 60 um, and the clock gates' guard in the tree stage.
-- t12, the top rebuilt on p7 with all of these, reached global routing
-  with 1,682 units of overflow (M6 1,344 and M7 312), nearly all in the
-  north pin strip west of the query pins: the io placer packed the 256
-  `query_tdata` pins into 288.6 to 327.0 um, at the west end of their
-  region, while the query distributor's beat registers stand from 188.3 to
-  297.4 um, so the query wires run west along the 5.4 um strip (t11 had no
-  overflow; a trial with the pin region widened west to the middle of
-  partition 4 routed globally with none, against 1,964 for t12's own
-  placement in the same probe, but the registers followed the pins west,
-  away from the plan's pin place). The flow's repair against the global routes then took 50
-  minutes (1,421 buffers for 1,012 slew misses), and the incremental route
-  after it stopped on that overflow (GRT-0232), so t12 ends at its global
-  route, with no routed database. t13 holds the beat registers in a region
-  under the planned query pins instead, balances the tree to 228.7 ps, and
-  was started from synthesis; its placement passed with the region, but
-  its first global route left 60,167 units of overflow (40,255 on M6),
-  mostly over partition 5, so the region as it stands is no fix and t13
-  was stopped before its repair. The stream pins and their registers are
-  the first thing the next build has to settle. The next build also
-  balances the tree to p7's sign-off mean arrival at its port registers
-  (228.7 ps; t12 took 239.4 ps from a probe of all its registers).
+- The top on p7. t12 reached global routing with 1,682 units of overflow
+  in the north pin strip, and t13 (beat registers held under the query
+  pins) 60,167; neither was routed. The cause was that global placement set
+  nearly the whole query distributor (1,159 of its 1,234 cells) in the
+  5.4 um north strip, where the plan has it in the middle of the spine.
+  `flow/gsu_top/spine_region.tcl` now holds the distributor in a region at
+  the spine's north edge, sized from its own cell area, under the middle of
+  the stream pins' region. A region over the whole spine there (t14) kept
+  every other cell out of the spine's middle and overflowed at the central
+  channels' mouths (4,707 units); the sized region (t15) routed globally
+  with no overflow on any layer, in the probe without the tree and in the
+  flow's own global route after it (`runs/top_layout.rst`).
+- t15's tree stage left its hold repair stuck at -42 ps on channel 3's
+  first response stage, whose split clock gate had been hung on a register
+  tap 220 um from its registers: the split left each original gate where
+  global placement had put it, among all its registers. The split now moves
+  the original to the middle of the patch that it keeps. t15 goes on to
+  detailed routing without that fix, and t16 runs the tree stage and global
+  route again with it.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
