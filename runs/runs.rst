@@ -513,3 +513,36 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t14
+     - gsu_top
+     - placement on p7 with the query distributor in a region over the whole spine between the middles of partitions 5 and 6; a global route probe without the tree overflowed at the central channels' mouths; stopped in the tree stage's global route
+     -
+     -
+     -
+     - 4,707 (probe)
+     -
+     -
+     - top_layout.rst
+
+   * - t15
+     - gsu_top
+     - placement with the distributor in a region of its own size; tree stage; global route with repair (no overflow); detailed route and final stage started at 14 threads
+     - -43.2 (global route, flow's mode, after repair; -285.2 before)
+     -
+     - -37.6 (after the tree)
+     - 0
+     -
+     -
+     - top_layout.rst
+
+   * - t16
+     - gsu_top
+     - t15's placed database again through the tree stage and global route, with each split clock gate's original moved to its patch (separate build folder, five threads)
+     - +17.7 (after the tree)
+     -
+     - -49.0 (after the tree)
+     -
+     -
+     -
+     - top_layout.rst
