@@ -150,9 +150,60 @@ proc split_wide_leaves {block span_limit} {
   puts "Clock leaves: [llength $leaves] leaf nets over $span_limit um split, $added buffers added"
   return [llength $leaves]
 }
+# Move a leaf buffer that stands far from its sinks to their centre
+# The tree builder places its buffers by the topology of the whole tap's sinks, not of each leaf's: on t16's tree
+# database the leaf buffer clkbuf_3_7_0_clknet_register_tap_0_wide stood at x 63.5 um, and its 13 clock gates, all
+# within 27 by 33 um, at x 163 to 190 um. Its net had 298 ps of slew at the farthest gate, whose registers were then
+# clocked 160 ps after the launching registers of a scan hop, and hold repair stopped at -49 ps on it. A leaf buffer
+# whose sinks' centre lies more than half of CTS_LEAF_SPAN um (Manhattan) away moves there, so that the long wire is
+# on its input net, which drives buffers only.
+proc pull_leaf_drivers {block span_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span_limit * $dbu / 2.0}]
+  set moved 0
+  set farthest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    if {![regexp {^clkbuf_(leaf_|[0-9]+_|split_)} [$driver_inst getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(clkbuf|delaybuf)} [[$iterm getInst] getName]]} {
+        set pure 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$pure || $count == 0} continue
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance <= $limit} continue
+    set farthest [expr {max($farthest, $distance / $dbu)}]
+    set width [[$driver_inst getMaster] getWidth]
+    $driver_inst setLocation [expr {round($cx - $width / 2.0)}] [expr {round($cy)}]
+    $driver_inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts [format "Clock leaves: %d leaf buffers moved to their sinks, the farthest from %.1f um away" $moved $farthest]
+  return $moved
+}
+
 # Groups of equal count can still spread too far where the sinks bunch, so the split runs again on its own new leaves
 set ::clock_split_count 0
 for {set pass 0} {$pass < 4 && [split_wide_leaves $block $::env(CTS_LEAF_SPAN)] > 0} {incr pass} {}
+pull_leaf_drivers $block $::env(CTS_LEAF_SPAN)
 
 if {[info exists ::clock_trunk_middle_net]} {
   set latency $::env(PARTITION_CLOCK_LATENCY)
