@@ -527,7 +527,7 @@ routing have run.
 
    * - t15
      - gsu_top
-     - placement with the distributor in a region of its own size; tree stage; global route with repair (no overflow); detailed route and final stage started at 14 threads
+     - placement with the distributor in a region of its own size; tree stage; global route (no overflow) and its repair, stopped in the hold repair (4,218 endpoints, -164.7 ps, too slow to finish); no routed database
      - -43.2 (global route, flow's mode, after repair; -285.2 before)
      -
      - -37.6 (after the tree)
@@ -542,6 +542,17 @@ routing have run.
      - +17.7 (after the tree)
      -
      - -49.0 (after the tree)
+     -
+     -
+     -
+     - top_layout.rst
+
+   * - t17
+     - gsu_top
+     - t15's placed database again through the tree stage and global route with both clock fixes (split gates' originals moved, leaf buffers moved to their sinks), third build folder, ten threads
+     -
+     -
+     -
      -
      -
      -

@@ -103,9 +103,13 @@ its tree stage and global route ran at f963384.
   first response stage, whose split clock gate had been hung on a register
   tap 220 um from its registers: the split left each original gate where
   global placement had put it, among all its registers. The split now moves
-  the original to the middle of the patch that it keeps. t15 goes on to
-  detailed routing without that fix, and t16 runs the tree stage and global
-  route again with it.
+  the original to the middle of the patch that it keeps. t15's repair after
+  global routing then met 4,218 hold misses (worst -164.7 ps) and was too
+  slow to finish, so t15 was stopped with no routed database. t16 reran the
+  tree stage with the gate fix and stopped its hold repair at -49.0 ps, on a
+  leaf buffer that the tree builder had put 110 um from its 13 clock gates;
+  leaf buffers far from their sinks are now moved to them. t16 and t17 (both
+  fixes) run the tree stage and global route again from t15's placement.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
