@@ -22,9 +22,11 @@ views (t9 and t11, 669.6 by 360.72 um, pin strips along its north and south
 edges, its own clock trunk, H-tree and register taps); its first whole
 sign-off run (s6, on t9) ends SIGNOFF FAIL, and the checks run on t11 (t11s)
 still miss slack, clocks, electrical and routing; every miss stands in
-`signoff/pending`. t12 rebuilds the top on p7 with a second change after
-freeze (the core reset through registered copies) and reached global
-routing (`runs/top_layout.rst`).
+`signoff/pending`. t12 to t17 rebuild the top on p7 with a second change
+after freeze (the core reset through registered copies); none of them has
+been routed in detail yet. t15 was the first to route globally with no
+overflow, and t16 and t17 redo its tree stage with two clock tree fixes
+(`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -63,7 +65,9 @@ the records beside it. The partition's p5 and s4 were built from commit
 07ce751, gatesim_t9 from 977a751 (on t9's netlists), and t10 from e4e81d8 onward.
 p7 was built with the flow of 8122b18, and p7s ran on it with the sign-off
 configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
-its tree stage and global route ran at f963384.
+its tree stage and global route ran at f963384. t15 was placed at 5fd6d3d
+and stopped in its global route's repair; t16 ran from t15's placement at
+6795c43, and t17 at ea92d30.
 
 ## What is open
 
