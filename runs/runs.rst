@@ -539,10 +539,10 @@ routing have run.
    * - t16
      - gsu_top
      - t15's placed database again through the tree stage and global route, with each split clock gate's original moved to its patch (separate build folder, five threads)
-     - +17.7 (after the tree)
+     - +17.7 (after the tree); -307.9 (global route, before repair)
      -
-     - -49.0 (after the tree)
-     -
+     - -49.0 (after the tree); -144.1 (global route, before repair)
+     - 2,545
      -
      -
      - top_layout.rst
@@ -550,10 +550,10 @@ routing have run.
    * - t17
      - gsu_top
      - t15's placed database again through the tree stage and global route with both clock fixes (split gates' originals moved, leaf buffers moved to their sinks), third build folder, ten threads
+     - +15.4 (after the tree); -348.2 (global route, before repair)
      -
-     -
-     -
-     -
+     - -38.7 (after the tree); -104.2 (global route, before repair)
+     - 2,821
      -
      -
      - top_layout.rst

@@ -25,8 +25,8 @@ still miss slack, clocks, electrical and routing; every miss stands in
 `signoff/pending`. t12 to t17 rebuild the top on p7 with a second change
 after freeze (the core reset through registered copies); none of them has
 been routed in detail yet. t15 was the first to route globally with no
-overflow, and t16 and t17 redo its tree stage with two clock tree fixes
-(`runs/top_layout.rst`).
+overflow, and t16 and t17 redo its tree stage with two clock tree fixes and
+overflow beside the HBM pins (`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -113,7 +113,12 @@ and stopped in its global route's repair; t16 ran from t15's placement at
   tree stage with the gate fix and stopped its hold repair at -49.0 ps, on a
   leaf buffer that the tree builder had put 110 um from its 13 clock gates;
   leaf buffers far from their sinks are now moved to them. t16 and t17 (both
-  fixes) run the tree stage and global route again from t15's placement.
+  fixes), run again from t15's placement, each left about 2,500 to 2,800
+  units of global overflow beside the HBM pins, where some 3,800 hold
+  buffers crowd a 20 by 50 um box (about three on each HBM input, for port
+  registers behind clock gates clocked later than the mean arrival that the
+  input budgets count from). So no build on p7 has a routed top yet; the
+  next one has to settle the west bay's port registers' clock arrival first.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
