@@ -538,7 +538,7 @@ routing have run.
 
    * - t16
      - gsu_top
-     - t15's placed database again through the tree stage and global route, with each split clock gate's original moved to its patch (separate build folder, five threads)
+     - t15's placed database again through the tree stage and global route, with each split clock gate's original moved to its patch (separate build folder, five threads); the incremental route after repair_design stopped on the overflow (GRT-0232)
      - +17.7 (after the tree); -307.9 (global route, before repair)
      -
      - -49.0 (after the tree); -144.1 (global route, before repair)
