@@ -187,14 +187,85 @@ proc clock_trunk::split_gates {patch} {
   puts "clock_trunk: split $split clock gates into $copies more copies, one for each ${patch} um patch of registers"
 }
 
+# Find the clock gates of the registers that input ports feed
+# Each tap is balanced by the median of all its registers, and the first response stages' clock gates each drive
+# 265 registers, so their registers came at the deep end of column 0's tap for wide gates: 117 to 147 ps after the
+# registers' mean clock arrival at FF, from which the HBM inputs' budgets count, where the port skew limit is 62.5 ps.
+# The tree stage's hold repair then put 3,808 hold buffers beside the HBM pins, and the global route overflowed there
+# (t16, t17). The registers that an input port reaches through at most eight cells (buffers, multiplexers) are
+# found by a walk of the netlist, and the clock gates that drive them go on register taps of their own (port), which
+# clock_balance.tcl balances by their own registers' median. Registers without a gate stay where they are.
+proc clock_trunk::port_gates {patterns depth_limit} {
+  variable block
+  set gates [dict create]
+  set pending {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+        lappend pending [list [$bterm getNet] 0]
+      }
+    }
+  }
+  if {[llength $pending] == 0} {
+    utl::error FLW 969 "No input port matches CTS_PORT_INPUTS ($patterns)."
+  }
+  set seen [dict create]
+  set registers 0
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        incr registers
+        # Walk back from the register's clock pin through buffers to its clock gate, if it has one
+        set clock_net [$clock_pin getNet]
+        while {$clock_net ne "NULL"} {
+          set driver [$clock_net getFirstOutput]
+          if {$driver eq "NULL"} break
+          set driver_inst [$driver getInst]
+          set driver_master [[$driver_inst getMaster] getName]
+          if {[string match ICG* $driver_master]} {
+            dict incr gates [$driver_inst getName]
+            break
+          }
+          if {![regexp {^(BUF|INV)} $driver_master]} break
+          set clock_net [[$driver_inst findITerm A] getNet]
+        }
+        continue
+      }
+      if {$depth >= $depth_limit} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  puts "clock_trunk: input ports reach $registers register pins, behind [dict size $gates] clock gates (port taps)"
+  return $gates
+}
+
 # Sort a tap's sinks by kind: registers and other cells (free), clock gates whose registers fit one cluster of the
-# tree builder (gate), and wider clock gates (wide), in that order, leaving out kinds without sinks
+# tree builder (gate), wider clock gates (wide), and the clock gates of input ports' registers (port), in that order,
+# leaving out kinds without sinks
 proc clock_trunk::sink_kinds {iterms} {
-  set kinds [dict create free {} gate {} wide {}]
+  variable ports
+  set kinds [dict create free {} gate {} wide {} port {}]
   foreach iterm $iterms {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} {
       dict lappend kinds free $iterm
+      continue
+    }
+    if {[dict exists $ports [$inst getName]]} {
+      dict lappend kinds port $iterm
       continue
     }
     set registers 0
@@ -265,6 +336,7 @@ namespace eval clock_trunk {
     $spine_y $middle_x [join $column_xs {, }]]
 
   split_gates $::env(CTS_GATE_PATCH)
+  variable ports [port_gates $::env(CTS_PORT_INPUTS) $::env(CTS_PORT_DEPTH)]
 
   # Take every sink off the port's net
   set sinks {}
@@ -373,7 +445,7 @@ namespace eval clock_trunk {
       strip_net length stages
     set kinds [sink_kinds $side_sinks]
     dict for {kind kind_sinks} $kinds {
-      set tap_name clkbuf_register_tap_$side[dict get {free "" gate _gate wide _wide} $kind]
+      set tap_name clkbuf_register_tap_$side[dict get {free "" gate _gate wide _wide port _port} $kind]
       set tap_net [buffer $tap_name $strip_net $tap_x $strip_y]
       lappend tap_nets $tap_net
       lappend ::clock_trunk_register_taps $tap_name
@@ -402,7 +474,7 @@ namespace eval clock_trunk {
     if {![dict exists $regions $index]} continue
     set kinds [sink_kinds [dict get $regions $index]]
     dict for {kind kind_sinks} $kinds {
-      set tap_name clkbuf_register_tap_$index[dict get {free "" gate _gate wide _wide} $kind]
+      set tap_name clkbuf_register_tap_$index[dict get {free "" gate _gate wide _wide port _port} $kind]
       set tap_net [buffer $tap_name [dict get $column_nets $index] [lindex $column_xs $index] $spine_y]
       lappend tap_nets $tap_net
       lappend ::clock_trunk_register_taps $tap_name

@@ -25,6 +25,13 @@ export CTS_TRUNK_OFFSET = 15
 # A clock gate whose registers spread over more than one 50 um patch gets a copy in each further patch.
 export CTS_GATE_PATCH = 50
 
+# Port registers' clock gates
+# The clock gates of the registers that these inputs reach through at most CTS_PORT_DEPTH cells get register taps of
+# their own (clock_trunk.tcl), balanced by their own registers: the HBM read channels' first response stages and the
+# query stream's beat register.
+export CTS_PORT_INPUTS = hbm*_rdata* hbm*_rid* hbm*_rresp* hbm*_rlast hbm*_rvalid hbm*_arready query_t* result_tready
+export CTS_PORT_DEPTH = 8
+
 # Balance between the top's registers and the partitions' flops
 # The partition's own insertion delay is its sign-off mean clock arrival at SS: 0.2287 ns on p7 (run p7s). t12 was
 # balanced to 239.4 ps, estimated from a probe of all p7's registers before p7s. Delay buffers of SLVT, like the
