@@ -371,6 +371,7 @@ namespace eval clock_trunk {
   # BUFx16f that drove the west half and both strip feeds, a BUFx6f for the east half), and the west partitions were
   # clocked 21 to 26 ps late in the placement estimate of t9 and t10 and 60 to 85 ps late routed.
   set column_nets {}
+  set pin_nets {}
   foreach half_x [list $west_x $east_x] side {west east} {
     set h_net [buffer clkbuf_h_root_$side $middle_net $middle_x $spine_y]
     lassign [run clkbuf_h_$side $h_net [list [list $middle_x $spine_y] [list $half_x $spine_y]]] half_net length stages
@@ -381,8 +382,16 @@ namespace eval clock_trunk {
       lassign [run clkbuf_h_column_$index $half_net [list [list $half_x $spine_y] [list $column_x $spine_y]]] \
         column_net length stages
       puts [format "clock_trunk: column %d at x = %.2f um, %.1f um, %d buffers" $index $column_x $length $stages]
+      # Each partition pin gets a buffer of its own beside it, so that the column net drives buffers only. The global
+      # router gives the clock layers only to clock nets that clock no cell directly, and a partition pin counts as
+      # one: the column nets, driving the pins themselves, were routed from M2 to M5 (t18).
       foreach entry [dict get $columns $column_x] {
-        [lindex $entry 0] connect $column_net
+        lassign $entry iterm pin_y
+        set toward [expr {$pin_y > $spine_y ? -1.0 : 1.0}]
+        set pin_net [buffer clkbuf_pin_[[$iterm getInst] getName] $column_net $column_x \
+          [expr {$pin_y + $toward * $::env(CTS_PIN_BUFFER_OFFSET)}]]
+        lappend pin_nets $pin_net
+        $iterm connect $pin_net
       }
       dict set column_nets $index $column_net
     }
@@ -492,7 +501,7 @@ namespace eval clock_trunk {
   # not mend it in 64 iterations (6 of the 8 markers of run t7).
   create_ndr -name clock_spine -spacing {M2:M7 *2} -width {M2:M4 *2 M6:M7 *2}
   foreach n $nets {
-    if {[lsearch -exact $tap_nets $n] < 0} {
+    if {[lsearch -exact $tap_nets $n] < 0 && [lsearch -exact $pin_nets $n] < 0} {
       assign_ndr -ndr clock_spine -net [$n getName]
     }
   }

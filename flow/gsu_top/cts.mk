@@ -21,6 +21,10 @@ export CTS_TRUNK_STEP = 160
 # The trunk runs along the spine 15 um south of its centre line (the spine is 60.48 um tall), apart from the H-tree.
 export CTS_TRUNK_OFFSET = 15
 
+# Partition pin buffers
+# Each partition clock pin has a buffer of its own this many um from the pin, towards the spine's centre line.
+export CTS_PIN_BUFFER_OFFSET = 3
+
 # Clock gate copies
 # A clock gate whose registers spread over more than one 50 um patch gets a copy in each further patch.
 export CTS_GATE_PATCH = 50
