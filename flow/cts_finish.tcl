@@ -169,10 +169,6 @@ if {[info exists ::env(CTS_TRUNK_NDR)] && $::env(CTS_TRUNK_NDR)} {
   set trunk_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    # A net that has a rule already keeps it: the top's trunk and H-tree carry the spine rule, which its global
-    # route keeps on M6 and M7, and with this rule in its place they were routed as signals from M2 up, which put the
-    # partition pins 191 to 291 ps later in the global route estimate than in the tree stage's (t18)
-    if {[$net getNonDefaultRule] ne "NULL"} continue
     set loads 0
     set buffer_loads 0
     foreach iterm [$net getITerms] {

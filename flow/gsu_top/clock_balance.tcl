@@ -8,35 +8,6 @@
 estimate_parasitics -placement
 repair_design
 
-# Give the spine rule to the nets behind the tree builder's repeaters on the spine
-# clock_tree_synthesis -repair_clock_nets breaks long clock nets with repeaters (wire*), whose output nets had no
-# rule, so the global route stage took them for signals and routed them from M2 up (t18). Each net driven by a
-# repeater whose input net has the spine rule gets it too.
-set spine_rule [$block findNonDefaultRule clock_spine]
-set ruled 0
-set pending {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_spine"} {
-    lappend pending $net
-  }
-}
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match wire* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getNonDefaultRule] ne "NULL"} continue
-    $output setNonDefaultRule $spine_rule
-    lappend pending $output
-    incr ruled
-  }
-}
-puts "Clock spine: $ruled nets behind the tree builder's repeaters given the spine rule"
-
 # Clock the top's registers at the partitions' depth
 # The partitions' flops are clocked at their pin's arrival plus the partition's own insertion delay
 # (PARTITION_CLOCK_LATENCY). Delay buffers go in ahead of each register tap until its registers' median arrival is

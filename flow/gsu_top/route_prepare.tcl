@@ -6,16 +6,48 @@ source $::env(PROJECT_DIR)/flow/placement_reach.tcl
 # Keep the wide rule on the trunk and H-tree only
 # Every other clock net with a wide rule lies among the top's registers in the spine, and global routing spent
 # round after round on them, dropping the rule from one net a round (GRT-0273, run t5).
+# The spine's nets are found by their drivers: the trunk, the H-tree, the strip feeds and the delay buffers that
+# clock_trunk.tcl and clock_balance.tcl put in, and the repeaters (wire*) that clock_tree_synthesis put on those nets.
+# The tree stage's own rule for nets that drive only tree buffers (cts_finish.tcl) had replaced the spine rule on
+# the trunk and on both H-tree halves, and the repeaters' nets had none, so they were taken for the registers' tree
+# and routed as signals from M2 up: the partition pins came 191 to 291 ps later in the global route estimate than
+# in the tree stage's, the west column 96 ps after the east one, and hold repair stopped on congestion (t18).
 set block [ord::get_db_block]
+set spine_rule [$block findNonDefaultRule clock_spine]
+if {$spine_rule eq "NULL"} {
+  utl::error FLW 970 "The database has no clock_spine rule; the tree stage did not build the trunk."
+}
+set spine {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_(root|trunk_|h_|strip_|pad_)} [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    dict set spine [$output getName] $output
+  }
+}
+set pending [dict values $spine]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match wire* [[$iterm getInst] getName]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && ![dict exists $spine [$output getName]]} {
+      dict set spine [$output getName] $output
+      lappend pending $output
+    }
+  }
+}
 set cleared 0
 foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_spine"} {
+  if {[dict exists $spine [$net getName]]} {
+    $net setNonDefaultRule $spine_rule
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-puts "route_prepare: wide rule kept on the trunk and H-tree, taken off $cleared other clock nets"
+puts "route_prepare: spine rule on [dict size $spine] nets of the trunk, H-tree and strip feeds, taken off $cleared other clock nets"
 
 # Let the global router count M7 over the partitions
 # The global router blocks a lone free layer over a macro when the layer below it is obstructed and the layer above
