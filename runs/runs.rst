@@ -557,3 +557,25 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t18
+     - gsu_top
+     - t15's placed database again through the tree stage with register taps of their own for the port registers' clock gates (project build, ten threads); global route without overflow; its hold repair (3,318 endpoints) stopped after 1 h 45 min on an incremental route (GRT-0232); no global route database
+     - +17.1 (after the tree); -332.6 (global route, before repair); -12.5 (after the setup repair, flow's mode)
+     -
+     - +8.3 (after the tree); -91.1 (global route, before repair)
+     - 0
+     -
+     -
+     - top_layout.rst
+
+   * - t19
+     - gsu_top
+     - t18's tree stage again with a buffer at each partition pin, and the global route with the spine rule back on the trunk, H-tree and strip feeds (project build, ten threads); running when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_layout.rst

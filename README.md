@@ -22,11 +22,12 @@ views (t9 and t11, 669.6 by 360.72 um, pin strips along its north and south
 edges, its own clock trunk, H-tree and register taps); its first whole
 sign-off run (s6, on t9) ends SIGNOFF FAIL, and the checks run on t11 (t11s)
 still miss slack, clocks, electrical and routing; every miss stands in
-`signoff/pending`. t12 to t17 rebuild the top on p7 with a second change
+`signoff/pending`. t12 to t19 rebuild the top on p7 with a second change
 after freeze (the core reset through registered copies); none of them has
 been routed in detail yet. t15 was the first to route globally with no
-overflow, and t16 and t17 redo its tree stage with two clock tree fixes and
-overflow beside the HBM pins (`runs/top_layout.rst`).
+overflow, t16 and t17 redo its tree stage with two clock tree fixes and
+overflow beside the HBM pins, and t18 and t19 give the port registers taps
+of their own and keep the trunk on its layers (`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -67,7 +68,7 @@ p7 was built with the flow of 8122b18, and p7s ran on it with the sign-off
 configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
 its tree stage and global route ran at f963384. t15 was placed at 5fd6d3d
 and stopped in its global route's repair; t16 ran from t15's placement at
-6795c43, and t17 at ea92d30.
+6795c43, t17 at ea92d30, t18 at f08960d, and t19 at b577272.
 
 ## What is open
 
@@ -117,8 +118,20 @@ and stopped in its global route's repair; t16 ran from t15's placement at
   units of global overflow beside the HBM pins, where some 3,800 hold
   buffers crowd a 20 by 50 um box (about three on each HBM input, for port
   registers behind clock gates clocked later than the mean arrival that the
-  input budgets count from). So no build on p7 has a routed top yet; the
-  next one has to settle the west bay's port registers' clock arrival first.
+  input budgets count from). t18 gave the port registers' clock gates
+  register taps of their own, balanced by their own registers: its tree
+  stage met hold (+8.3 ps) with 2,427 hold buffers, and its global route had
+  no overflow. Its hold repair after global routing met 3,318 misses and
+  stopped on congestion after 1 h 45 min. Probes of its tree database traced
+  that to the trunk, the H-tree's west half and the column nets, which the
+  global route stage had routed as signals from M2 up (the tree stage's own
+  rule had replaced the spine rule on them, and a column net driving the
+  partition pins counts as a leaf): the partition pins came 191 to 291 ps
+  later than the tree stage had estimated, the west ones 96 ps after the
+  east ones. The spine rule now goes back on those nets before global
+  routing, and each partition pin has a buffer of its own; t19 runs the tree
+  stage and global route with these changes. No build on p7 has a routed
+  top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
