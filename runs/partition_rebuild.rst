@@ -119,3 +119,23 @@ mean clock arrival at the port registers of 228.7 ps at SS. The top's tree
 stage for t12 had been balanced to 239.4 ps, an estimate from the probe of
 all registers above, so t12's own registers are clocked about 11 ps later
 than p7's port registers would want; the next tree takes 228.7 ps.
+
+p7's whole sign-off run again (p7s2)
+====================================
+
+A whole ``signoff run signoff/beam_partition.toml`` on p7's final database,
+views and netlist, with the project at 9e2a6a0 (five cores, 57 minutes),
+ended::
+
+   PASS  lock, placement, design, size, structure, grid, equiv, lvs, crossings, electrical,
+         parasitics, corners, slack, bench, macros, power, coverage, exceptions, constrained,
+         clocks, sdc, routing, drc, ir, gatesim, rtl, record
+   OPEN  mutants      1 of 2 items passed, 3435 s
+         fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF OPEN beam_partition (not signed off): 27 passed; open: mutants
+
+So the ``rtl`` and ``record`` misses of p7s are gone, and the partition's
+only open item is the mutant score, which stays in ``signoff/pending``. The
+figures are p7s's: setup +175.2 ps, hold +1.6 ps (FF), 48,629 cells at
+synthesis, 20,632 um2 of die. This report is the one that the top's
+sign-off reads for the partition.

@@ -558,6 +558,17 @@ routing have run.
      -
      - top_layout.rst
 
+   * - p7s2
+     - beam_partition
+     - whole sign-off run on p7's final database: SIGNOFF OPEN, 27 checks passed, mutants open (24 of 30)
+     - +175.2
+     - 0
+     - +1.6 (FF)
+     -
+     - 0
+     - 7,745.3
+     - partition_rebuild.rst
+
    * - t18
      - gsu_top
      - t15's placed database again through the tree stage with register taps of their own for the port registers' clock gates (project build, ten threads); global route without overflow; its hold repair (3,318 endpoints) stopped after 1 h 45 min on an incremental route (GRT-0232); no global route database
