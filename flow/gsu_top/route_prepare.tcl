@@ -78,11 +78,15 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 && [info comma
   }
 }
 
-# Route the trunk and H-tree on M6 and M7
+# Route the trunk and H-tree on M4 to M7
 # The global router gives its clock layer range to every clock net that clocks no register directly, and there is
 # no range for single nets. The other clock nets are marked as signals for the first global route, and as clocks
-# again right after it. On t11's tree database this took the partition pins from 522-557 ps to 506-545 ps and the
-# top registers' 95th percentile from 981 to 914 ps (global route estimate, SS), with no overflow (trial grtm6).
+# again right after it. On t11's tree database a range of M6 and M7 took the partition pins from 522-557 ps to
+# 506-545 ps and the top registers' 95th percentile from 981 to 914 ps (global route estimate, SS), with no overflow
+# (trial grtm6). With the whole spine under the rule (t19), the trunk's and the H-tree's horizontal runs met the HBM
+# read buses on M6 along the spine's west half: the router dropped the rule from one net about every ten minutes
+# (clknet_h_column_2_1, clknet_h_west_1, clknet_trunk_3, clknet_trunk_2 in the first 50 minutes, GRT-0273) and had
+# not ended after an hour. M4 is the other horizontal layer that the rule widens, and M5 the vertical one between.
 set ::route_prepare_demoted {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -91,8 +95,8 @@ foreach net [$block getNets] {
   $net setSigType SIGNAL
   lappend ::route_prepare_demoted $net
 }
-set_routing_layers -clock M6-M8
-puts "route_prepare: trunk and H-tree on M6 and M7, [llength $::route_prepare_demoted] other clock nets routed as signals"
+set_routing_layers -clock M4-M8
+puts "route_prepare: trunk and H-tree on M4 to M7, [llength $::route_prepare_demoted] other clock nets routed as signals"
 if {[info commands ::global_route_spine] eq ""} {
   rename ::global_route ::global_route_spine
   proc ::global_route {args} {
