@@ -582,7 +582,18 @@ routing have run.
 
    * - t19
      - gsu_top
-     - t18's tree stage again with a buffer at each partition pin, and the global route with the spine rule back on the trunk, H-tree and strip feeds (project build, ten threads); running when this row was written
+     - t18's tree stage again with a buffer at each partition pin, and the global route with the spine rule back on the trunk, H-tree and strip feeds on M6 and M7 (project build, ten threads); the router dropped the rule from one net every ten minutes or so (GRT-0273) and was stopped after an hour
+     - +11.2 (after the tree)
+     -
+     - +7.5 (after the tree)
+     -
+     -
+     -
+     - top_layout.rst
+
+   * - t19b
+     - gsu_top
+     - global route stage of t19's tree database with the spine's clock layers M4 to M7; running when this row was written
      -
      -
      -
