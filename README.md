@@ -168,9 +168,9 @@ The project needs the installed `signoff` command, which is its sign-off
 platform. `make model`, which CI does not run, needs Debian's `rumur`
 (`apt-get install rumur`); CI checks the Python reference model alone.
 The CI entry `.ci/run` fails by name on any of the tools above that is
-missing. On 3800e03 it passed all nine steps in a fresh clone with an empty
-HOME, on three cores beside the flow (the bench, mutants and coverage took
-69 minutes of it).
+missing. On 8df97a6 it passed all nine steps in a fresh clone with an empty
+HOME, on five cores beside the flow (the bench, mutants and coverage took
+2,286 s of it, in the background of the other steps).
 
 ## Use
 
