@@ -593,11 +593,11 @@ routing have run.
 
    * - t19b
      - gsu_top
-     - global route stage of t19's tree database with the spine's clock layers M4 to M7; running when this row was written
+     - global route stage of t19's tree database with the spine's clock layers M4 to M7: no overflow, rule kept on all 95 spine nets; the west columns 40 to 45 ps after the east ones in the global route estimate; stopped in repair_design
+     - -277.4 (global route, before repair)
      -
-     -
-     -
-     -
+     - -105.0 (global route, before repair)
+     - 0
      -
      -
      - top_layout.rst

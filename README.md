@@ -129,9 +129,14 @@ and stopped in its global route's repair; t16 ran from t15's placement at
   partition pins counts as a leaf): the partition pins came 191 to 291 ps
   later than the tree stage had estimated, the west ones 96 ps after the
   east ones. The spine rule now goes back on those nets before global
-  routing, and each partition pin has a buffer of its own; t19 runs the tree
-  stage and global route with these changes. No build on p7 has a routed
-  top yet.
+  routing, on M4 to M7, and each partition pin has a buffer of its own.
+  With them (t19, t19b) the global route has no overflow, but the router
+  takes the spine to M4 and M5, the trunk and H-tree still come 100 to
+  160 ps later than the tree stage's wire model, and the west columns 40 to
+  45 ps after the east ones, so the HBM inputs still need about 80 ps of
+  hold (2,976 misses before repair). The next step is to balance the
+  columns and taps against the global route estimate before the repair. No
+  build on p7 has a routed top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
