@@ -15,8 +15,8 @@ The picture is the routed partition of run p5 (SRAMs on the west and east
 edges, pins on the north edge, signal wiring on M2 to M6). The design is
 **not signed off**. The partition is routed to GDS, and its whole sign-off run
 on p7 (the partition rebuilt with the RTL's register names kept in
-synthesis, run p7s) passes every check but the mutant score, which stays
-open in `signoff/pending`, with the `rtl` check now passing and the figures
+synthesis, runs p7s and p7s2) passes every check but the mutant score,
+which stays open in `signoff/pending` (p7s2: SIGNOFF OPEN, 27 checks passed), with the `rtl` check now passing and the figures
 of `runs/signoff.csv` taken from p7s. The top is routed to GDS on p6's final
 views (t9 and t11, 669.6 by 360.72 um, pin strips along its north and south
 edges, its own clock trunk, H-tree and register taps); its first whole
