@@ -398,7 +398,7 @@ namespace eval clock_trunk {
   }
 
   # Hang every other sink on a register tap beside the nearest column buffer, one tap for each kind of sink
-  # The west bay's sinks go with column 0. The tree builder builds a local tree below each tap, and cts_finish.tcl
+  # The sinks of the west bay that are not nearer a strip's tap go with column 0. The tree builder builds a local tree below each tap, and cts_finish.tcl
   # then delays each tap, so that the top's registers are clocked at the partitions' depth.
   # On one shared tap the tree builder put the clock gates at the registers' depth, so that gated registers came a
   # gate and its tree late (839 ps against 647 ps for ungated ones on tap 1 of t11). Each kind now has its own tap.
@@ -437,10 +437,9 @@ namespace eval clock_trunk {
       lappend spine_sinks $iterm
     }
   }
-  set strip_counts {}
+  set strip_taps {}
   foreach side {north south} {
     set side_sinks [dict get $strip_sinks $side]
-    lappend strip_counts "[llength $side_sinks] $side"
     if {[llength $side_sinks] == 0} continue
     set xs [lsort -real [lmap iterm $side_sinks {lindex [$iterm getAvgXY] 1}]]
     set tap_x [expr {[lindex $xs [expr {[llength $xs] / 2}]] / double($dbu)}]
@@ -449,6 +448,48 @@ namespace eval clock_trunk {
     } else {
       set strip_y [expr {($strip_south + [$core yMin] / double($dbu)) / 2.0}]
     }
+    dict set strip_taps $side [list $tap_x $strip_y]
+  }
+
+  # Hang each other sink on the nearer of its column's tap and a strip's tap
+  # The west bay and the channels between the partitions run the whole height of the rows, and their sinks had all
+  # gone to the spine's taps. The ring's holding clock gate stood in the bay at (27, 10) um, at the foot of the
+  # south row, and hung on column 0's tap for wide gates at (133, 180) um: the tree builder put a repeater on the
+  # 170 um leaf, which the global route estimate clocked 253 ps later than the balance's wire model, and the ring's
+  # counter and holding registers missed hold by up to 114 ps there (probe of t19's tree database). A sink goes to a
+  # strip's tap where that tap is nearer (Manhattan distance) than its column's tap on the spine.
+  set kept {}
+  set moved 0
+  foreach iterm $spine_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set nearest [tcl::mathfunc::min {*}[lmap column_x $column_xs {expr {abs($x - $column_x) + abs($y - $spine_y)}}]]
+    set side ""
+    dict for {strip_side point} $strip_taps {
+      lassign $point tap_x strip_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $strip_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set side $strip_side
+      }
+    }
+    if {$side eq ""} {
+      lappend kept $iterm
+    } else {
+      dict lappend strip_sinks $side $iterm
+      incr moved
+    }
+  }
+  set spine_sinks $kept
+  puts "clock_trunk: $moved sinks outside the strips are nearer a strip's tap than their column's, and go there"
+
+  set strip_counts {}
+  foreach side {north south} {
+    set side_sinks [dict get $strip_sinks $side]
+    lappend strip_counts "[llength $side_sinks] $side"
+    if {[llength $side_sinks] == 0} continue
+    lassign [dict get $strip_taps $side] tap_x strip_y
     set strip_root [buffer clkbuf_strip_root_$side $middle_net $middle_x $spine_y]
     lassign [run clkbuf_strip_$side $strip_root [list [list $middle_x $spine_y] [list $middle_x $strip_y] [list $tap_x $strip_y]]] \
       strip_net length stages
