@@ -3,7 +3,9 @@
 # Routing
 # Signals use M2 to M7, and M8 and M9 carry only the power mesh.
 
-# Legalization after repair reaches as far as in placement, and the wide rule stays on the trunk and H-tree only
+# Legalization after repair reaches as far as in placement, and the wide rule stays on the trunk and H-tree only.
+# Before the repair, route_prepare.tcl sources route_balance.tcl, which delays the partition pins and register taps
+# that the global routes clock early, so that the repair starts from a tree balanced on the wires it will have.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_prepare.tcl
 # M8 stands in the global router's range only while it routes, so that it counts M7 over the partitions
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_finish.tcl

@@ -6,8 +6,11 @@ source $::env(PROJECT_DIR)/flow/placement_reach.tcl
 # Keep the wide rule on the trunk and H-tree only
 # Every other clock net with a wide rule lies among the top's registers in the spine, and global routing spent
 # round after round on them, dropping the rule from one net a round (GRT-0273, run t5).
-# The spine's nets are found by their drivers: the trunk, the H-tree, the strip feeds and the delay buffers that
-# clock_trunk.tcl and clock_balance.tcl put in, and the repeaters (wire*) that clock_tree_synthesis put on those nets.
+# The spine's nets are found by their drivers: the trunk, the H-tree and the strip feeds that clock_trunk.tcl put
+# in, and the repeaters (wire*) that clock_tree_synthesis put on those nets. The delay buffers of clock_balance.tcl
+# stand stacked at their tap, and their nets are a few um long: with the rule, the incremental global route after
+# the balance (route_balance.tcl) stopped on one of them (GRT-0183, heap underflow during 3D maze routing on
+# clknet_pad_24, probe of t19's tree database), so they route as signals.
 # The tree stage's own rule for nets that drive only tree buffers (cts_finish.tcl) had replaced the spine rule on
 # the trunk and on both H-tree halves, and the repeaters' nets had none, so they were taken for the registers' tree
 # and routed as signals from M2 up: the partition pins came 191 to 291 ps later in the global route estimate than
@@ -19,7 +22,7 @@ if {$spine_rule eq "NULL"} {
 }
 set spine {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_(root|trunk_|h_|strip_|pad_)} [$inst getName]]} continue
+  if {![regexp {^clkbuf_(root|trunk_|h_|strip_)} [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output ne "NULL"} {
     dict set spine [$output getName] $output
@@ -120,6 +123,12 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR) && [info commands ::repair_design_helper_st
   rename ::repair_design_helper ::repair_design_helper_stock
   proc ::repair_design_helper {} {
     set ::clock_tree_built 1
+    source $::env(PROJECT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    # Balance the partition pins and the register taps against the global routes (route_balance.tcl), and count
+    # the budgets from the balanced tree
+    source $::env(PROJECT_DIR)/flow/gsu_top/route_balance.tcl
     source $::env(PROJECT_SDC_FILE)
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
