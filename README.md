@@ -26,8 +26,10 @@ still miss slack, clocks, electrical and routing; every miss stands in
 after freeze (the core reset through registered copies); none of them has
 been routed in detail yet. t15 was the first to route globally with no
 overflow, t16 and t17 redo its tree stage with two clock tree fixes and
-overflow beside the HBM pins, and t18 and t19 give the port registers taps
-of their own and keep the trunk on its layers (`runs/top_layout.rst`).
+overflow beside the HBM pins, t18 and t19 give the port registers taps
+of their own and keep the trunk on its layers, and t20 balances the
+partition pins and register taps again against the global routes before
+the repair (`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -68,7 +70,8 @@ p7 was built with the flow of 8122b18, and p7s ran on it with the sign-off
 configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
 its tree stage and global route ran at f963384. t15 was placed at 5fd6d3d
 and stopped in its global route's repair; t16 ran from t15's placement at
-6795c43, t17 at ea92d30, t18 at f08960d, and t19 at b577272.
+6795c43, t17 at ea92d30, t18 at f08960d, t19 at b577272, and t20's tree
+stage at 53200cb and its global route stage at 05e235c.
 
 ## What is open
 
@@ -134,9 +137,16 @@ and stopped in its global route's repair; t16 ran from t15's placement at
   takes the spine to M4 and M5, the trunk and H-tree still come 100 to
   160 ps later than the tree stage's wire model, and the west columns 40 to
   45 ps after the east ones, so the HBM inputs still need about 80 ps of
-  hold (2,976 misses before repair). The next step is to balance the
-  columns and taps against the global route estimate before the repair. No
-  build on p7 has a routed top yet.
+  hold (2,976 misses before repair). t20 hangs the far sinks of the west
+  bay on the south strip's taps, and its global route stage balances the
+  eight partition pins and 16 register taps against the global route
+  estimate before the repair (125 delay buffers added, 2 taken out): the
+  branches end within 20 ps of each other, against 161 ps, with no
+  overflow, and hold before the repair is -85.1 ps. The balance's target
+  is set by the port registers' tap of column 0, which came 121 ps after
+  the west partitions with only two delay buffers to give back, so every
+  partition pin took 89 to 129 ps more insertion. No build on p7 has a
+  routed top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
@@ -173,9 +183,9 @@ The project needs the installed `signoff` command, which is its sign-off
 platform. `make model`, which CI does not run, needs Debian's `rumur`
 (`apt-get install rumur`); CI checks the Python reference model alone.
 The CI entry `.ci/run` fails by name on any of the tools above that is
-missing. On 8df97a6 it passed all nine steps in a fresh clone with an empty
+missing. On 05e235c it passed all nine steps in a fresh clone with an empty
 HOME, on five cores beside the flow (the bench, mutants and coverage took
-2,286 s of it, in the background of the other steps).
+2,446 s of it, in the background of the other steps).
 
 ## Use
 
