@@ -601,3 +601,14 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t20
+     - gsu_top
+     - t15's placed database again through the tree stage with the far sinks of the west bay on the south strip's taps (project build, ten threads), then the global route stage with the partition pins and register taps balanced against the global routes before the repair (125 delay buffers added, 2 taken out; branches within 20 ps, against 161 ps); no overflow; the incremental route after the hold repair stopped on congestion (GRT-0232) and dropped the rule from one trunk net; stopped, no global route database
+     - +13.2 (after the tree); -346.6 (global route, balanced, before repair); -61.6 (after the setup repair, flow's mode)
+     -
+     - +7.5 (after the tree); -85.1 (global route, balanced, before repair)
+     - 0
+     -
+     -
+     - top_layout.rst
