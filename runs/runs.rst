@@ -612,3 +612,14 @@ routing have run.
      -
      -
      - top_layout.rst
+
+   * - t21
+     - gsu_top
+     - t15's placed database again through the tree stage with the port registers' taps fed from the trunk beside them, then the global route stage with the port taps balanced 30 ps early (project build, fourteen threads); running at the time of this row
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_layout.rst

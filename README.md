@@ -29,7 +29,8 @@ overflow, t16 and t17 redo its tree stage with two clock tree fixes and
 overflow beside the HBM pins, t18 and t19 give the port registers taps
 of their own and keep the trunk on its layers, and t20 balances the
 partition pins and register taps again against the global routes before
-the repair (`runs/top_layout.rst`).
+the repair, and t21 feeds the port registers' taps from the trunk
+(`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -71,7 +72,8 @@ configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
 its tree stage and global route ran at f963384. t15 was placed at 5fd6d3d
 and stopped in its global route's repair; t16 ran from t15's placement at
 6795c43, t17 at ea92d30, t18 at f08960d, t19 at b577272, and t20's tree
-stage at 53200cb and its global route stage at 05e235c.
+stage at 53200cb and its global route stage at 05e235c; t21 started at
+2c24ae6.
 
 ## What is open
 
@@ -145,8 +147,16 @@ stage at 53200cb and its global route stage at 05e235c.
   overflow, and hold before the repair is -85.1 ps. The balance's target
   is set by the port registers' tap of column 0, which came 121 ps after
   the west partitions with only two delay buffers to give back, so every
-  partition pin took 89 to 129 ps more insertion. No build on p7 has a
-  routed top yet.
+  partition pin took 89 to 129 ps more insertion. Its hold repair then
+  stopped on congestion in the incremental route (GRT-0232), as t18's had.
+  A probe of its balanced database traced the HBM inputs' hold need (-87.9
+  ps at FF) to the input hold check, which launches at the reference
+  register's early clock arrival and captures at the port register's late
+  one with no credit for their shared path (about 60 ps at FF with 5%
+  derates), and to column 0's port tap, 160 um from its registers. t21,
+  running at the time of writing, feeds the port taps from the trunk
+  beside them and balances them 30 ps early at global route. No build on
+  p7 has a routed top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
