@@ -615,11 +615,11 @@ routing have run.
 
    * - t21
      - gsu_top
-     - t15's placed database again through the tree stage with the port registers' taps fed from the trunk beside them, then the global route stage with the port taps balanced 30 ps early (project build, fourteen threads); running at the time of this row
+     - t15's placed database again through the tree stage with the port registers' taps fed from the trunk beside them (4,471 hold buffers, hold not met in the tree stage's estimate), then the global route stage with the port taps balanced 30 ps early (project build, fourteen threads): no overflow, balance target 40 ps earlier than t20's; its repair was running at the time of this row
+     - +7.6 (after the tree); -420.1 (global route, balanced, before repair)
      -
-     -
-     -
-     -
+     - -2.2 (after the tree); -104.9 (global route, balanced, before repair)
+     - 0
      -
      -
      - top_layout.rst
