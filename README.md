@@ -153,10 +153,14 @@ stage at 53200cb and its global route stage at 05e235c; t21 started at
   ps at FF) to the input hold check, which launches at the reference
   register's early clock arrival and captures at the port register's late
   one with no credit for their shared path (about 60 ps at FF with 5%
-  derates), and to column 0's port tap, 160 um from its registers. t21,
-  running at the time of writing, feeds the port taps from the trunk
-  beside them and balances them 30 ps early at global route. No build on
-  p7 has a routed top yet.
+  derates), and to column 0's port tap, 160 um from its registers. t21
+  feeds the port taps from the trunk beside them and balances them 30 ps
+  early at global route: its balance target is 40 ps earlier than t20's,
+  but its tree stage needed 4,471 hold buffers (2,586 in t20) and missed
+  hold by 2.2 ps, and hold before its repair at global route read
+  -104.9 ps (t20: -85.1 ps); that repair was running at the time of
+  writing, and which of the two tree variants to keep rests on it. No
+  build on p7 has a routed top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
