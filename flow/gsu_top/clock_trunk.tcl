@@ -519,54 +519,18 @@ namespace eval clock_trunk {
     }
     dict lappend regions $region $iterm
   }
-  # Feed the port registers' taps from the trunk where it passes nearer than their column buffer
-  # The trunk runs north through the west bay beside the HBM pins, where the first response stages' registers
-  # stand, and column 0's buffer is some 160 um away on the spine. On t20's global route database the tap of
-  # those registers, beside column 0's buffer, took a 116 ps stage (at FF) to reach them and came 121 ps after the
-  # west partitions' flops with only two delay buffers to give back, so that the balance at global route took every
-  # other branch up to it. A port tap now stands at the middle of its clock gates and hangs on the nearest of the
-  # trunk's buffers and its column's buffer; the trunk comes much earlier, and clock_balance.tcl then delays the tap
-  # to the partitions' depth, which leaves delay buffers that the balance at global route can take back.
-  set feeds {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(root|trunk_[0-9]+)$} [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend feeds [list [[$inst findITerm Y] getNet] [$inst getName] \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  }
+  # Every tap, the port registers' too, stands beside its column's buffer
+  # Fed from the trunk beside them in the west bay instead (t21), the port registers' taps parted from the other
+  # registers' clock paths some 260 ps earlier, and the hold repair at global route started from -163.9 ps and
+  # -136.9 ns of total hold slack (3,480 endpoints, the worst from the first response stages into the second),
+  # against -85.1 ps and -61.6 ns in t20, and the tree stage needed 4,471 hold buffers against 2,586.
   set counts {}
   for {set index 0} {$index < 4} {incr index} {
     if {![dict exists $regions $index]} continue
     set kinds [sink_kinds [dict get $regions $index]]
     dict for {kind kind_sinks} $kinds {
       set tap_name clkbuf_register_tap_$index[dict get {free "" gate _gate wide _wide port _port} $kind]
-      set feed_net [dict get $column_nets $index]
-      set tap_x [lindex $column_xs $index]
-      set tap_y $spine_y
-      if {$kind eq "port"} {
-        set xs [lmap iterm $kind_sinks {expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}}]
-        set ys [lmap iterm $kind_sinks {expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}}]
-        set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set nearest [expr {abs($sink_x - $tap_x) + abs($sink_y - $tap_y)}]
-        set feed_name "its column's buffer"
-        foreach feed $feeds {
-          lassign $feed net name feed_x feed_y
-          set distance [expr {abs($sink_x - $feed_x) + abs($sink_y - $feed_y)}]
-          if {$distance < $nearest} {
-            set nearest $distance
-            set feed_net $net
-            set feed_name $name
-          }
-        }
-        if {$feed_net ne [dict get $column_nets $index]} {
-          set tap_x $sink_x
-          set tap_y $sink_y
-        }
-        puts [format "clock_trunk: %s at (%.1f, %.1f) um for %d clock gates, fed from %s" \
-          $tap_name $tap_x $tap_y [llength $kind_sinks] $feed_name]
-      }
-      set tap_net [buffer $tap_name $feed_net $tap_x $tap_y]
+      set tap_net [buffer $tap_name [dict get $column_nets $index] [lindex $column_xs $index] $spine_y]
       lappend tap_nets $tap_net
       lappend ::clock_trunk_register_taps $tap_name
       foreach iterm $kind_sinks {

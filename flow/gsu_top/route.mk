@@ -7,9 +7,6 @@
 # Before the repair, route_prepare.tcl sources route_balance.tcl, which delays the partition pins and register taps
 # that the global routes clock early, so that the repair starts from a tree balanced on the wires it will have.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_prepare.tcl
-# The port registers' taps are balanced this many ps before the other branches (SS, late arrival), which leaves
-# their inputs' hold checks that much more room, within sign-off's 62.5 ps of port skew
-export CTS_PORT_EARLY = 30
 # M8 stands in the global router's range only while it routes, so that it counts M7 over the partitions
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gsu_top/route_finish.tcl
 

@@ -137,19 +137,6 @@ proc route_balance::branches {} {
   return $result
 }
 
-# The port registers' taps aim CTS_PORT_EARLY ps before the others
-# An input's hold check launches at the early clock arrival of the register nearest the mean, from which its budget
-# counts, and captures at the port register's late arrival, with no credit for the clock path that they share: on
-# t20's balanced global route database the worst HBM input (hbm3_rdata[134] into a first response stage's skid
-# register) launched at 552.8 ps and captured at 685.9 ps at FF, and missed hold by 87.9 ps. Sign-off holds the port
-# registers within 62.5 ps of the mean at every corner (the clocks check), so they can be clocked a little early.
-proc route_balance::branch_target {name target} {
-  if {[string match *_port $name]} {
-    return [expr {$target - $::env(CTS_PORT_EARLY)}]
-  }
-  return $target
-}
-
 proc route_balance::report {label branches} {
   set values [lmap {name entry} $branches {lindex $entry 1}]
   puts [format "route_balance: %s, %d branches from %.1f to %.1f ps (partition flops and tap medians, SS)" \
@@ -170,7 +157,7 @@ proc route_balance::run {} {
     lassign $entry kind value
     if {$kind ne "tap"} continue
     set pads [pads_ahead $name]
-    set earliest [expr {$value - 16.0 * $pads + ($target - [branch_target $name $target])}]
+    set earliest [expr {$value - 16.0 * $pads}]
     if {$earliest > $target} {
       set target $earliest
       set bound "the earliest that $name can come, with $pads delay buffers to give back"
@@ -187,7 +174,7 @@ proc route_balance::run {} {
     set plan {}
     foreach {name entry} $branches {
       lassign $entry kind value
-      set gap [expr {[branch_target $name $target] - $value}]
+      set gap [expr {$target - $value}]
       if {abs($gap) <= $tolerance} continue
       if {$gap > 0} {
         set pads [expr {max(1, int(floor(($gap + $tolerance / 2.0) / $pad_delay)))}]
@@ -215,8 +202,8 @@ proc route_balance::run {} {
         incr removed [expr {-$done}]
       }
       set value [lindex [dict get $branches $name] 1]
-      puts [format "route_balance: round %d, %s %s %.1f ps, %+.1f ps from its target, %+d delay buffers" \
-        $round [lindex [dict get $branches $name] 0] $name $value [expr {$value - [branch_target $name $target]}] $done]
+      puts [format "route_balance: round %d, %s %s %.1f ps, %+.1f ps from the target, %+d delay buffers" \
+        $round [lindex [dict get $branches $name] 0] $name $value [expr {$value - $target}] $done]
       if {$done != 0} {
         dict set changed $name $done
       }
@@ -238,9 +225,8 @@ proc route_balance::run {} {
   }
   foreach {name entry} $branches {
     lassign $entry kind value
-    set own [branch_target $name $target]
-    if {abs($value - $own) > $tolerance} {
-      puts [format "route_balance: %s %s stays %+.1f ps from its target" $kind $name [expr {$value - $own}]]
+    if {abs($value - $target) > $tolerance} {
+      puts [format "route_balance: %s %s stays %+.1f ps from the target" $kind $name [expr {$value - $target}]]
     }
   }
   puts "route_balance: $added delay buffers added, $removed taken out"
