@@ -615,10 +615,10 @@ routing have run.
 
    * - t21
      - gsu_top
-     - t15's placed database again through the tree stage with the port registers' taps fed from the trunk beside them (4,471 hold buffers, hold not met in the tree stage's estimate), then the global route stage with the port taps balanced 30 ps early (project build, fourteen threads): no overflow, balance target 40 ps earlier than t20's; its repair was running at the time of this row
-     - +7.6 (after the tree); -420.1 (global route, balanced, before repair)
+     - t15's placed database again through the tree stage with the port registers' taps fed from the trunk beside them (4,471 hold buffers, hold not met in the tree stage's estimate), then the global route stage with the port taps balanced 30 ps early (project build, fourteen threads): no overflow, balance target 40 ps earlier than t20's; setup repair to -14.3 ps (flow's mode); the hold repair started from 3,480 endpoints, -163.9 ps and -136.9 ns (t20: -85.1 ps, -61.6 ns), from the port registers into the second response stages; stopped, both changes taken back
+     - +7.6 (after the tree); -420.1 (global route, balanced, before repair); -14.3 (after the setup repair, flow's mode)
      -
-     - -2.2 (after the tree); -104.9 (global route, balanced, before repair)
+     - -2.2 (after the tree); -104.9 (global route, balanced, before repair); -163.9 (at the start of the hold repair)
      - 0
      -
      -
