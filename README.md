@@ -29,8 +29,8 @@ overflow, t16 and t17 redo its tree stage with two clock tree fixes and
 overflow beside the HBM pins, t18 and t19 give the port registers taps
 of their own and keep the trunk on its layers, and t20 balances the
 partition pins and register taps again against the global routes before
-the repair, and t21 feeds the port registers' taps from the trunk
-(`runs/top_layout.rst`).
+the repair; t21 fed the port registers' taps from the trunk, which made
+hold worse and was taken back (`runs/top_layout.rst`).
 
 The picture below is t11's routed top, finished without the ECO (the
 flow's final report; the white cross marks its three markers).
@@ -72,8 +72,8 @@ configuration of 5074f6a; t12 was synthesized and placed at f54fbd1, and
 its tree stage and global route ran at f963384. t15 was placed at 5fd6d3d
 and stopped in its global route's repair; t16 ran from t15's placement at
 6795c43, t17 at ea92d30, t18 at f08960d, t19 at b577272, and t20's tree
-stage at 53200cb and its global route stage at 05e235c; t21 started at
-2c24ae6.
+stage at 53200cb and its global route stage at 05e235c; t21 ran at
+2c24ae6, taken back at 32669da.
 
 ## What is open
 
@@ -157,10 +157,12 @@ stage at 53200cb and its global route stage at 05e235c; t21 started at
   feeds the port taps from the trunk beside them and balances them 30 ps
   early at global route: its balance target is 40 ps earlier than t20's,
   but its tree stage needed 4,471 hold buffers (2,586 in t20) and missed
-  hold by 2.2 ps, and hold before its repair at global route read
-  -104.9 ps (t20: -85.1 ps); that repair was running at the time of
-  writing, and which of the two tree variants to keep rests on it. No
-  build on p7 has a routed top yet.
+  hold by 2.2 ps, and its hold repair at global route started from
+  -163.9 ps and -136.9 ns (t20: -85.1 ps and -61.6 ns), out of the early
+  port registers into the second response stages; it was stopped and both
+  changes were taken back, so the flow is t20's again. Room for the HBM
+  inputs' hold that does not move their registers' clock away from the
+  next stage's is still to be found. No build on p7 has a routed top yet.
 - The clock tree through the hierarchy: 655.9 to 1,025.1 ps of insertion
   and 369.2 ps of skew on t9's final netlists, against 595 and 100; on t11
   the script stops at the 28 merge registers that the tree left without a
