@@ -87,8 +87,8 @@ module expansion_dedupe
       found = pending[turn];
     end else begin
       for (int offset = PARTITIONS; offset >= 1; offset--) begin
-        if (pending[PORT_BITS'(int'(last_port) + offset)]) begin
-          chosen = PORT_BITS'(int'(last_port) + offset);
+        if (pending[last_port + PORT_BITS'(offset)]) begin
+          chosen = last_port + PORT_BITS'(offset);
           found = 1'b1;
         end
       end

@@ -321,7 +321,8 @@ module fetch_sequencer
   assign query_load_valid = query_valid && word_index >= 5'd12;
   assign query_load_word = query_data;
   assign query_load_index = 4'(word_index - 5'd12);
-  assign range_load = query_valid && query_last;
+  // Words 0 and 1 carry the interval, so it is loaded at word 2, before the entry point's early adjacency request leaves at word 8.
+  assign range_load = query_valid && word_index == 5'd2;
   assign new_query = query_start;
   assign beam_clear = query_start;
 

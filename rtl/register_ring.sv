@@ -134,9 +134,10 @@ module register_ring
     acknowledge_q <= request_sync;
   end
 
+  // Load the holding registers only at a capture. A core reset clears the counters, and the next capture carries the zeros, so no copy can see a load outside the handshake.
   clock_gate u_holding_gate (
     .clk(clk_core),
-    .enable(capture || !rst_core_n),
+    .enable(capture),
     .scan_en(scan_en),
     .gated_clk(holding_clk)
   );
