@@ -99,7 +99,7 @@ set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 set_input_delay {*}$core_edge 0 [get_ports scan_en]
 
 # Scan ports
-# Every chain ends in a lockup latch that opens on the falling edge, so half a shift cycle remains for the tester, and each side gets 40% of it. Outside shift no scan data moves, so the ports keep only 10% of the cycle outside and their hold check.
+# Chains 0 to 7 leave through the lockup latch at the end of their last partition chain, and chains 8 to 11 leave from their last flop. Every scan port is timed from the rising edge, and each side of it gets 40% of the shift cycle. Outside shift no scan data moves, so the ports keep only 10% of the cycle outside and their hold check.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set scan_budget [expr {($sdc_mode eq "shift" ? 0.4 : 0.1) * $core_period}]
