@@ -41,6 +41,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "route_hold: hold cells of the tree stage and this repair, by master: $hold_cells"
 
+# Repair slew and setup again on the same parasitics
+# Legalizing the hold cells moves drivers that the first repair had met. On t22 one reset net of channel 2's first
+# response stage reached a 745 ps slew and clk_core setup fell to -270.6 ps. This second repair took a probe of t22
+# to -70.6 ps with hold unchanged. Buffer removal is left out, because it would undo hold cells.
+global_route -start_incremental
+repair_design_helper_stock
+repair_timing_helper_stock -setup -skip_buffer_removal
+detailed_placement
+global_route -end_incremental
+puts "route_hold: slew and setup repaired again after the hold repair"
+
 # Time the repaired design on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
