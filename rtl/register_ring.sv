@@ -156,20 +156,25 @@ module register_ring
   logic                      refresh;
   logic                      copy_clk;
   logic [COUNTERS-1:0][31:0] copy;
+  logic                      requested;
 
   assign refresh = acknowledge_sync == request_q;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       request_q <= 1'b0;
+      requested <= 1'b0;
     end else if (refresh) begin
       request_q <= !request_q;
+      requested <= 1'b1;
     end
   end
 
+  // Copy only a snapshot that answers a request made since the ring's reset. The refresh seen as the reset ends
+  // answers no request, and the holding registers have no reset, so it would copy random bits at power-up.
   clock_gate u_copy_gate (
     .clk(clk_ring),
-    .enable(refresh || !rst_ring_n),
+    .enable((refresh && requested) || !rst_ring_n),
     .scan_en(scan_en),
     .gated_clk(copy_clk)
   );
