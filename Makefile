@@ -59,6 +59,11 @@ floorplan-check: beam_partition-place gsu_top-floorplan
 	$(CHECK_FLOORPLAN) build/beam_partition/placed.odb flow/beam_partition/config.mk
 	$(CHECK_FLOORPLAN) build/gsu_top/results/asap7/gsu_top/base/2_floorplan.odb flow/gsu_top/config.mk
 
+# Unit benches of the dedupe and the counter snapshot
+.PHONY: units
+units:
+	$(MAKE) -C tests/units all
+
 # The project's own checks, each on an input that it must reject
 check-faults: beam_partition-place
 	$(MAKE) -C tests/checks floorplan-flipped-sram

@@ -46,6 +46,9 @@ bench_pid=$!
 # Check the reference model against the committed cases
 step model make --no-print-directory cases-check
 
+# Run the unit benches of the dedupe and the counter snapshot
+step units make --no-print-directory units
+
 # Build the partition through placement, then synthesize the top
 step partition-place make --no-print-directory beam_partition-place
 step placed-checks make --no-print-directory beam_partition-placed-checks
