@@ -28,10 +28,7 @@ for line in lines:
         if not line.startswith("  "):
             listed = False
             continue
-
-        # Before stitching, a scan input is looped to its own flop's output and some show as unconstrained; stitching replaces every such loop, so only other pins count here.
-        if not line.strip().endswith("/SI"):
-            faults.append(f"unconstrained endpoint {line.strip()}")
+        faults.append(f"unconstrained endpoint {line.strip()}")
 
 if not summary:
     faults.append("the log has no summary line, so the check did not finish")

@@ -29,16 +29,17 @@ four-state-undriven:
 	grep -q 'FAIL tdo is unknown' $(WORK)/four_state.log
 	@echo "four-state check failed on the floating tms, as it must"
 
-# Add a constraint that matches nothing and an unconstrained data pin to a clean log
+# Add a constraint that matches nothing and unconstrained data and scan pins to a clean log
 PLACED_LOG ?= $(PROJECT_DIR)/build/beam_partition/logs/asap7/beam_partition/base/check_placed.log
 placed-log-faults:
 	mkdir -p $(WORK)
-	sed -e "s|^check_placed: check_setup.*|&\n[WARNING STA-0366] port 'query_valid_typo' not found.\nWarning: There is 1 unconstrained endpoint.\n  u_beam/entry_q_reg/D|" \
+	sed -e "s|^check_placed: check_setup.*|&\n[WARNING STA-0366] port 'query_valid_typo' not found.\nWarning: There are 2 unconstrained endpoints.\n  u_beam/entry_q_reg/D\n  u_visited/merge_match_q_reg/SI|" \
 	  $(PLACED_LOG) > $(WORK)/check_placed_bad.log
 	! python3 $(PROJECT_DIR)/flow/check_placed_log.py $(WORK)/check_placed_bad.log > $(WORK)/check_placed_bad.out
 	cat $(WORK)/check_placed_bad.out
 	grep -q "not found" $(WORK)/check_placed_bad.out
 	grep -q "unconstrained endpoint u_beam/entry_q_reg/D" $(WORK)/check_placed_bad.out
+	grep -q "unconstrained endpoint u_visited/merge_match_q_reg/SI" $(WORK)/check_placed_bad.out
 	@echo "placed-design log check failed on the planted faults, as it must"
 
 # Give the top's ECO a marker report with a line that the router never writes; it must stop before loading anything
