@@ -9,18 +9,17 @@ blocks, each next to the PHY of its four HBM3 pseudo-channels. These notes give
 what you need to place, connect, time, reset, power and test the block. The
 ports, their budgets and their rules are in the interface specification.
 
-The block is not signed off. Both levels are routed to GDS: the partition
-(run p6) with no marker, and the top (run t9) with 9 detailed-route markers
-left; the top's first whole sign-off run (s6) failed. The RTL is frozen at
-commit ``a620e82``, with one change after freeze in ``read_fabric`` (the
-specification's "RTL freeze"). Plan for these open items, which
-``signoff/pending`` and the README list with their figures:
+The block is not signed off. The README gives the state of each level and
+the run behind each figure, and ``signoff/pending`` lists every open check.
+The RTL is frozen at commit ``a620e82``, with the changes after freeze that
+the specification lists under "Changes after freeze". Plan for these open
+items:
 
 * Sustained search is 455.9 distances a kcycle, against the goal of 700. Size
   the accelerator's query rate on the measured figure until this closes.
-* The top's routed timing misses: setup -341 ps and hold -142 ps in func
-  on t9, before any ECO. The rebuilt top (t10) meets setup after its tree in
-  the flow's estimate; its routing, ECO and sign-off have not finished.
+* The top's routed timing misses. On t11, the last top whose timing went
+  through sign-off, setup was -147 ps and hold -155 ps in func, before any
+  ECO.
 * The clock insertion through the hierarchy is 656 to 1,025 ps on t9's final
   netlists, against the cap of 595 ps, with 369 ps of skew. Budget the
   block's clock pin for the measured latency until this closes.
@@ -78,8 +77,11 @@ netlists, parasitics and GDS are never committed.
      - recorded in ``runs/``
 
 Timing of the top with the partition's Liberty leaves out paths inside the
-partitions. Paths that cross the boundary are to be timed flat on the final
-netlists and parasitics of both levels, by a script that does not exist yet.
+partitions. Paths that cross the boundary are timed flat on the final
+netlists and parasitics of both levels by ``make final-checks``. On t11 and
+p6 (func) it gave setup -147.2 ps at the top and -36.7 ps across the
+partition crossings at SS, and hold -176.1 ps at the top, -42.1 ps across the
+crossings and -16.5 ps inside one partition at FF.
 
 
 Pins and edges
@@ -115,9 +117,11 @@ time the block again with your driver and load.
 Clock entry and latency
 =======================
 
-``clk_core`` enters at the southwest corner. The block's tree reaches all
-registers within 595 ps at SS, split as 320 ps from the port to a partition
-clock pin and 240 ps inside the partition, with at most 100 ps of skew. Port
+``clk_core`` enters at the southwest corner. The block's tree is planned to
+reach all registers within 595 ps at SS, split as 320 ps from the port to a
+partition clock pin and 240 ps inside the partition, with at most 100 ps of
+skew. On t9's final netlists it reached them in 656 to 1,025 ps with 369 ps
+of skew, which is open. Port
 budgets count from the mean clock arrival at the registers behind the ports, so
 the Liberty model carries this latency in its arcs. Balance the chip's clock to
 the HBM controller against it.
@@ -137,9 +141,11 @@ the registers behind them are reset synchronously.
 Reset sequencing
 ================
 
-At power-up, assert all three resets. ``trst_n`` is the only thing that clears
-``test_mode`` and ``bist_mode``. It must therefore be driven low at power-up
-and must not be tied high.
+At power-up, assert all three resets. ``trst_n`` clears ``test_mode`` and
+``bist_mode``, and so does Test-Logic-Reset reached with ``tms``, because
+IEEE 1149.1 disables the test logic there. A BIST run then stops. Only
+``trst_n`` works without ``tck``, so it must be driven low at power-up and
+must not be tied high.
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +192,19 @@ specification.
    * - ``bist``
      - MBIST with 1 sets ``bist_mode`` and starts a run while the core is idle.
        Poll STATUS until bit 48 is set, read the fail bits, then MBIST with 0.
-     - ``clk_core`` at 800 MHz, about 2,560 cycles a run
+     - ``clk_core`` at 800 MHz, about 2,600 cycles a run
    * - ``func``
      - ``trst_n``, or SCAN_MODE and MBIST with 0
      - all three clocks independent
 
 Because the TAP registers are off the chains, ``test_mode`` holds through scan
-while the TAP stays in Run-Test/Idle. The 12 chains run from ``scan_in[k]`` to
-``scan_out[k]``. Chains 0 to 7 thread chain k of all eight partitions, and
-chains 8 to 11 belong to the top. The chains invert, since the ASAP7 scan flop
-has only a QN output, and the chain definitions give the inversion.
+while the TAP stays in Run-Test/Idle. In ``shift`` and ``loc`` the constraints
+time ``rst_core_n``, ``rst_ring_n`` and ``trst_n`` at 10 ns, so hold them
+constant through every launch and capture and change them only between
+patterns. The 12 chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 7 thread chain k of all eight partitions, and chains 8 to 11 belong to the
+top. The chains invert, since the ASAP7 scan flop has only a QN output, and
+the chain definitions give the inversion.
 
 Wafer sort probes four sites at once, and the sites share the tester's
 resources during each touchdown (Chapter 03, Probe cards, load boards and
@@ -240,9 +249,9 @@ Estimates and limits
 * The simulation models of ``fakeram7_128x64`` and ``fakeregfile_128x64`` are
   written by the project, because the kit ships none or one with the wrong
   ports.
-* The top is timed with the partition's Liberty model. Only flat timing,
-  which has not run, times paths that cross the partition boundary at the
-  netlist level.
+* The top is timed with the partition's Liberty model. Only flat timing
+  (``make final-checks``) times paths that cross the partition boundary at
+  the netlist level, and it last ran on t11 and p6.
 * Throughput figures come from the testbench's HBM model (96 cycles plus up
   to 32 of jitter, one beat a cycle per channel). A real HBM with a longer
   loaded latency lowers the figure further, because 16 vector tags already

@@ -4,8 +4,8 @@ showerhead-GSU interface
 
 ``gsu_top`` reads the segment graph through four AXI4 read channels, takes
 queries on a 256-bit stream and returns results on a 64-bit stream. A register
-ring on ``clk_ring`` gives configuration and counters, and an IEEE 1149.1 TAP
-on ``tck`` selects scan, memory BIST and status. Inside, eight copies of
+ring on ``clk_ring`` gives configuration and counters, and an embedded TAP
+after IEEE 1149.1 on ``tck`` selects scan, memory BIST and status. Inside, eight copies of
 ``beam_partition`` talk to the top through registered pins on ``clk_core``.
 This document gives what you see at these ports and registers, which is what
 the testbench checks.
@@ -326,7 +326,8 @@ count from the mean clock arrival at the registers behind the port.
      - 4 ns
      - ``shift``
    * - ``rst_core_n``, ``rst_ring_n``, ``trst_n``
-     - ``set_max_delay`` 1.25 ns to the first register
+     - ``set_max_delay`` 1.25 ns to the first register, 10 ns in ``shift`` and
+       ``loc``
      -
      - all
 
@@ -358,10 +359,11 @@ exactly seven beats per query with ``query_tlast`` on the seventh, because a
 shorter or longer packet leaves the partitions with the wrong broadcast words.
 Before the first beat of a query, ``query_tready`` rises only after 15
 consecutive cycles in which no partition is busy, no visited sweep or BIST
-run is in progress and the merge is idle. A query is in progress, and keeps
-the partitions busy, from its first beat until its 16th result beat has been
-sent. While the block takes the seven beats, ``query_tready`` is high at most
-one cycle in five, because each beat is broadcast as four words.
+run is in progress and the merge is idle. A query keeps each partition busy
+from query word 0 until that partition has sent its last result beat to the
+merge, which can be some 25 cycles after the 16th result beat, and CYCLES
+counts those cycles. ``query_tready`` is low for the four cycles after each
+accepted beat, while the beat is broadcast as four words.
 
 Result stream
 -------------
@@ -680,7 +682,8 @@ Registers
    * - 0x0C
      - QUERIES
      - read
-     - queries whose 16th result beat has been sent
+     - queries whose 16th result beat has been sent, counted once every
+       partition has sent its last beat to the merge
    * - 0x10
      - DISTANCES
      - read
@@ -703,20 +706,27 @@ Registers
      - read
      - ``clk_core`` cycles in which any partition is busy
 
-The counters are 32 bits wide, wrap, and are cleared by ``rst_core_n``. They
-and the STATUS bits live in ``clk_core`` and reach the ring through a
-continuous snapshot. Each value returned by a read comes from one ``clk_core``
-cycle, all registers of a snapshot from the same cycle, and that cycle is no
-more than 10 ``clk_ring`` cycles before the read's data word leaves the node.
+The counters are 32 bits wide, wrap, and are cleared by ``rst_core_n``. Every
+event of a query is counted by the time ``query_tready`` rises for the next
+query. The counters and the STATUS bits live in ``clk_core`` and reach the
+ring through a continuous snapshot. Each value returned by a read comes from
+one ``clk_core`` cycle, all registers of a snapshot from the same cycle, and
+that cycle is no more than 10 ``clk_ring`` cycles before the read's data word
+leaves the node.
 
 
 TAP
 ===
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR captures
-``4'b0101`` and is set to IDCODE in Test-Logic-Reset. Data registers shift with
-bit 0 first. ``tdo`` changes on the falling edge of ``tck`` and is 0 whenever
-the TAP is not in Shift-IR or Shift-DR.
+The TAP is an embedded test access port with a 4-bit instruction register. It
+follows the state machine, IR capture, IDCODE and BYPASS rules of IEEE 1149.1,
+but it has no boundary-scan register and no SAMPLE/PRELOAD or EXTEST. The IR captures
+``4'b0101`` and is set to IDCODE in Test-Logic-Reset. Test-Logic-Reset, however
+it is reached, also clears ``test_mode`` and ``bist_mode``. Data registers
+shift with bit 0 first. ``tdo`` changes on the falling edge of ``tck`` and
+drives 0 whenever the TAP is not in Shift-IR or Shift-DR, instead of going to
+high impedance. The manufacturer field of ``32'h1A55_0C01`` (bits [11:1])
+carries no assigned JEP106 code.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +794,9 @@ Memory BIST
 
 Setting MBIST to 1 starts a run. The controller broadcasts one command a cycle
 on ``bist_cmd`` to all partitions, and each partition applies it to its six
-SRAMs.
+SRAMs. BIST done follows the MBIST update by about 2,600 ``clk_core`` cycles,
+which cover the 2,560 commands, the start synchronizer and the settle cycles
+before the first command and after the last.
 
 .. list-table::
    :header-rows: 1
@@ -856,10 +868,13 @@ rises.
      - overflow pool
 
 A start is taken only while the synchronized ``bist_mode`` is high. Start BIST
-only while the core is idle (STATUS bit 50 low), because ``bist_mode`` hands
-the SRAMs to the collars at once. A run started during a query leaves that
-query's result undefined until the next core reset. When ``bist_mode`` falls,
-each partition sweeps its visited set before the query stream opens again.
+only while the core is idle (STATUS bit 50 low) and no query beat is offered,
+because ``bist_mode`` hands the SRAMs to the collars at once. ``query_tready``
+falls only a cycle or two after the ``tck`` edge that sets ``bist_mode``, and a
+beat accepted then starts a query that the run corrupts. A run started during
+a query leaves that query's result undefined until the next core reset. When
+``bist_mode`` falls, each partition sweeps its visited set before the query
+stream opens again.
 
 
 Where requests meet
@@ -929,13 +944,23 @@ Where requests meet
        request from before it.
    * - A ring reset during a packet
      - Words received during the reset are lost. A data word that arrives after
-       the reset with no idle cycle before it is forwarded unchanged.
+       the reset with no idle cycle before it is forwarded unchanged, and the
+       next node takes it as a command word. No packet may therefore start
+       before the node leaves reset, and its command word must be sampled from
+       the third ``clk_ring`` edge after the release on (the fourth if the
+       release falls in the synchronizer's setup window).
    * - A core reset during a counter snapshot
-     - The ring keeps its last copy. The next snapshot after the reset shows
-       the cleared counters.
-   * - ``trst_n`` during a BIST run
-     - ``bist_mode`` falls, the run stops and the partitions sweep. Done and
-       fail bits keep their last values.
+     - The snapshot handshake goes on through the reset. A read returns the
+       counts from before the reset until the first snapshot taken after the
+       counters clear, then zeros until the core leaves reset, then the new
+       counts, each within the 10-cycle rule under Registers. No read is torn.
+       After a ring reset, and at power-up, the counters read zero until the
+       first snapshot that the ring requests after its reset arrives, and that
+       snapshot is zero too while the core is held in reset.
+   * - ``bist_mode`` cleared during a BIST run (``trst_n``, Test-Logic-Reset
+       reached with ``tms``, MBIST with 0 or SCAN_MODE with 1)
+     - The run stops and the partitions sweep. Done and the fail bits keep
+       their last values.
    * - SCAN_MODE and MBIST both set
      - They cannot both be set. SCAN_MODE with 1 clears ``bist_mode``, and
        MBIST with 1 clears ``test_mode``.
@@ -961,9 +986,12 @@ Ports during and after reset
        ``result_tvalid`` are low from the assertion, before any clock edge.
        Other core outputs carry no meaning. The HBM side must drop its reads
        and hold ``rvalid`` low. The ring and TAP carry on.
-     - The top leaves reset at the second ``clk_core`` edge after the release
-       (the third if the release falls in the synchronizer's setup window), and
-       the partitions one edge later. ``hbm{c}_rready`` may rise from then on.
+     - The top's units leave reset at the third ``clk_core`` edge after the
+       release (the fourth if the release falls in the synchronizer's setup
+       window), one edge after the synchronizer, and the partitions at the
+       fourth (the fifth). ``hbm{c}_rready`` may rise from the second edge (the
+       third), because its gate has a synchronizer of its own, and no read is
+       outstanding then.
        ``query_tready`` stays low during the visited sweep and rises no earlier
        than 256 cycles after the release. A query beat offered from the first
        cycle after release waits and is accepted once.

@@ -120,18 +120,9 @@ The targets of the block are these.
    * - Sustained search
      - at least 700 distances per 1,000 ``clk_core`` cycles
 
-Three targets are missed in the runs so far, and each is an open item.
-
-* Sustained search reaches 456.1 distances a kcycle in run b2, against the
-  goal of 700 (see Throughput).
-* The top's own logic has 54,688 logic cells in run t1, over the size limit
-  of 36,000 (see Top).
-* The placed top has a WNS of -41.2 ps in run t2, on one counter carry in the
-  register ring (see Placed timing). The placed partition passes with
-  +231.8 ps in run p2.
-
-Clock insertion and skew, static IR drop, scan chain lengths and power are
-not measured yet, because neither level has been taken past placement.
+The figures measured against these targets, with the runs that gave them
+and the targets still missed, are in the README's table of targets and
+measured results.
 
 
 Search algorithm
@@ -274,7 +265,8 @@ exactly 16 beats. These are the best 16 distinct in-range entries, padded with
 empty beats, with ``result_tlast`` on the 16th. Repeats are adjacent after the
 merge because equal nodes carry equal distances. The merge pops every head
 that equals the winner in the same step, so a repeat costs no extra pass. It
-takes about 3 to 5 cycles for each output beat.
+takes 5 cycles for each output beat while every partition has a beat queued.
+A result that ends in empty beats waits for every partition's last beat.
 
 Ordered mode
 ------------
@@ -289,8 +281,10 @@ bench compares them with the model beat for beat.
 
 The rounds are paced by the ``round_done`` and ``round_go`` pins.
 
-* A partition sends its first claim once its entry point is in the beam. Round
-  1 needs no ``round_go``. This rule holds in ordered mode only.
+* A partition sends its first claim once its entry point is in the beam. If
+  the entry point's vector fails, the partition has finished, and it sends a
+  null claim in each round. Round 1 needs no ``round_go``. This rule holds in
+  ordered mode only.
 * A partition raises ``round_done`` when its round is complete, which is when
   its claim has been answered and, if granted, all scores of the expansion have
   been inserted. A null claim completes when it is answered.
@@ -516,7 +510,8 @@ Top
      - 2,332
    * - TAP
      - ``u_tap``
-     - IEEE 1149.1 controller with IDCODE, BYPASS, SCAN_MODE, MBIST and STATUS
+     - embedded TAP controller after IEEE 1149.1, with IDCODE, BYPASS, SCAN_MODE,
+       MBIST and STATUS and no boundary scan
      - 400
      - 348
    * - BIST controller
@@ -643,10 +638,20 @@ is at most 32 times the interval's selectivity.
 
 The workload run offers 16 queries back to back. Each interval holds half of
 the 2,048 nodes of the test graph, which limits k to 16, and the budget is 16
-expansions per partition. The run prints ``FIGURE distances_per_kcycle``,
-counted over all partitions from the first query beat accepted to the last
-result beat sent, and prints k beside it. The figure is judged against the
-ceiling for that k.
+expansions per partition. The graph has 64 clusters, with centers drawn
+uniformly from the range of -30 to 30 in each dimension. Each node belongs to a
+random cluster, and its vector is the center plus Gaussian noise with a
+standard deviation of 35, clipped to INT8. A node lists 32 neighbors, the 26
+nearest among the nodes of its own cluster and the two clusters with the
+nearest centers, and 6 drawn at random from the whole graph. A few lists are
+shortened, and two hub lists are arranged for the collision tests. The entry
+points are the nodes nearest the centers of every eighth cluster, and each
+query vector is a random center with the same noise. The HBM model offers a
+burst 96 cycles after its request plus a random jitter of up to 32 cycles, and
+each channel delivers one beat a cycle. The run prints
+``FIGURE distances_per_kcycle``, counted over all partitions from the first
+query beat accepted to the last result beat sent, and prints k beside it. The
+figure is judged against the ceiling for that k.
 
 Measured k is about 8, half of that limit, because about half of the
 in-range neighbors of an expansion have already been visited. The ceiling at
@@ -1210,8 +1215,9 @@ their synchronous reset. A reset on every payload bit would cost about 4,000
 gates and add a gate level to the beam insert path, which is one of the two
 paths that cannot be pipelined. Some wide payload registers (in the merge and
 the fabric) instead load zeros through their data path while the reset holds
-their clock gates open. The four-state check, which is to show that no control
-output is unknown after reset, does not run yet.
+their clock gates open. The four-state check (``make four-state``) runs on the final
+netlist of each level and shows that no control output is unknown after
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -1338,18 +1344,20 @@ under about 4 bumps of each rail.
    * - top
      - M7
      - 0.544
-     - 10.8
+     - 10.296, a pair centred on each partition's middle line
    * - top
      - M8
-     - 1.6
-     - 25.0
+     - 2.0
+     - 6.25
    * - top
      - M9
-     - 1.6
-     - 50.0, under the bumps of each rail
+     - 2.0
+     - 6.25, a pair centred on each bump column
 
-The M7 to M9 widths are still to be checked by an early IR run of the top's
-grid alone at the estimated load, which has not been run.
+M8 and M9 carry VDD and VSS pairs of the widest strap that the kit allows on
+both layers, at 1.0 um spacing, so that every 16 um bump pad lies over whole
+M9 straps of its own rail. These widths and pitches come from the early IR
+run of the top's grid alone at the estimated load (run ir1).
 
 For analysis each 256x64 SRAM counts 3 mW and each 128x64 SRAM 2 mW, which is
 15 mW a partition and 120 mW for the block.
@@ -1460,7 +1468,8 @@ are in the interface specification.
 The chain flush through all chains and two BIST runs, one of them with a
 planted SRAM fault, are to be simulated on the final netlists. The BIST runs
 with and without a planted fault pass on RTL (``+test=bist_epoch``). The chain
-flush script and the netlist simulations do not exist yet.
+flush (``make chain-flush``) and the BIST runs (``make gate-bist``) run on
+the final netlists of both levels.
 
 
 Verification
@@ -1680,6 +1689,22 @@ Changes after freeze
   where it needed 3. Copies of the second stage alone, fed from one first
   stage, were tried first and rejected by sign-off's crossings check (a
   synchronizer's first stage must feed one flip-flop).
+* ``fetch_sequencer``: the partition loads the query's interval into the
+  neighbor reader at broadcast word 2, once words 0 and 1 are in, and no
+  longer at the last word. The entry point's adjacency request leaves at word
+  8 in pipelined mode, so its list could return before the last word and was
+  then filtered with the previous query's interval (a failing bench case with
+  idle cycles between query beats).
+* ``expansion_dedupe``: the round-robin pick of pipelined mode indexes its
+  claims with unsigned arithmetic. The signed index read ports 4 to 7 as x in
+  four-state simulation, where their claims were never granted (a failing
+  unit bench in Icarus).
+* ``register_ring``: the holding registers of the counter snapshot load only
+  at a capture of the handshake, and the ring copies only a snapshot that
+  answers a request made since its own reset. Before, a core reset loaded
+  the holding registers outside the handshake, where a copy could tear, and
+  the refresh seen as the ring's reset ended copied the holding registers'
+  power-up bits (failing unit bench runs of the snapshot).
 
 At freeze the partition's outline is 143.64 by 143.64 um (20,632 um² of die)
 and the top's is 669.60 by 360.72 um (241,538 um² of die). These outlines are
