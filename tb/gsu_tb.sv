@@ -11,6 +11,7 @@ module gsu_tb;
   localparam int MAX_QUERIES = 300;
   localparam int VECTOR_WORD = 32'h0010_0000 / 32;
   localparam logic [31:0] ALIAS_BASE = 32'h0014_0000;
+  localparam logic [31:0] DIRECTED_BASE = 32'h001C_0000;
 
   // ring registers
   localparam logic [15:0] REG_ID = 16'h00;
@@ -263,6 +264,8 @@ module gsu_tb;
   int       sending = -1;
   bit       sending_exact;
   int       sending_beat = 0;
+  int       last_beat_gap = 0;
+  int       gap_left = 0;
   realtime  last_accept_time;
 
   // Ring collection and requests
@@ -544,10 +547,20 @@ module gsu_tb;
       sending = entry.q;
       sending_exact = entry.exact;
       sending_beat = 0;
+      gap_left = last_beat_gap;
     end
-    query_tvalid = sending >= 0;
-    query_tdata = sending >= 0 ? case_queries[7 * sending + sending_beat] : '0;
-    query_tlast = sending >= 0 && sending_beat == 6;
+
+    // Hold back the last beat
+    if (sending >= 0 && sending_beat == 6 && gap_left > 0) begin
+      gap_left--;
+      query_tvalid = 1'b0;
+      query_tdata = '0;
+      query_tlast = 1'b0;
+    end else begin
+      query_tvalid = sending >= 0;
+      query_tdata = sending >= 0 ? case_queries[7 * sending + sending_beat] : '0;
+      query_tlast = sending >= 0 && sending_beat == 6;
+    end
   end
 
   // Drive result_tready
@@ -1142,6 +1155,105 @@ module gsu_tb;
     run_case("ordered8", 0, 0, 60000);
   endtask
 
+  // Give the result of a query with budget 1 and one entry point in every partition
+  // Every partition scores the entry point and one of them expands it. The beam keeps the 16 best of the entry point
+  // and the neighbors in range, and sends the ones in range among them.
+  function automatic result_t single_expansion(int q, logic [31:0] entry, logic [31:0] neighbors [$]);
+    logic [255:0] header;
+    logic [31:0]  lo;
+    logic [31:0]  hi;
+    logic [31:0]  entry_attribute;
+    logic [55:0]  keys [$];
+    result_t      expected;
+    int           count;
+    header = case_queries[7 * q];
+    lo = header[63:32];
+    hi = header[95:64];
+    entry_attribute = case_queries[7 * q + 2][31:0];
+    keys.push_back({distance_of(q, entry), entry});
+    foreach (neighbors[i])
+      if (lo <= attribute_of[neighbors[i]] && attribute_of[neighbors[i]] <= hi)
+        keys.push_back({distance_of(q, neighbors[i]), neighbors[i]});
+    keys.sort();
+    for (int i = 0; i < 16; i++)
+      expected[i] = EMPTY;
+    count = 0;
+    for (int i = 0; i < keys.size() && i < 16; i++)
+      if (keys[i][31:0] != entry || lo <= entry_attribute && entry_attribute <= hi) begin
+        expected[count] = {8'd0, keys[i]};
+        count++;
+      end
+    return expected;
+  endfunction
+
+  // Filter the entry point's early adjacency record with the interval of its own query
+  // Query A keeps every neighbor of the entry point and query B none. B holds back its last beat until the record
+  // has returned, which the query stream allows, so a partition that still filtered with A's interval would report
+  // the neighbors.
+  task automatic early_entry_list();
+    logic [31:0] entry;
+    logic [31:0] split;
+    logic [31:0] neighbors [$];
+    int first;
+    load_case("pipelined");
+    entry = 32'h0000_0100;
+    split = attribute_of[entry];
+
+    // Write the directed record
+    for (int node = 0; node < NODES && neighbors.size() < 32; node++)
+      if (node != entry && attribute_known[node] && attribute_of[node] < split)
+        neighbors.push_back(node);
+    patch_record(DIRECTED_BASE, entry, neighbors);
+
+    // Build queries A and B
+    first = case_count;
+    for (int k = 0; k < 2; k++) begin
+      logic [255:0] header;
+      int q;
+      q = first + k;
+      header = case_queries[0];
+      header[31:16] = 16'd1;
+      header[63:32] = k == 0 ? 32'h0000_0000 : split;
+      header[95:64] = k == 0 ? split - 1 : 32'hFFFF_FFFF;
+      header[127:96] = DIRECTED_BASE;
+      case_queries[7 * q] = header;
+      case_queries[7 * q + 1] = {8{entry}};
+      case_queries[7 * q + 2] = {8{split}};
+      for (int j = 3; j < 7; j++)
+        case_queries[7 * q + j] = case_queries[j];
+      for (int i = 0; i < 16; i++)
+        case_exhaustive[16 * q + i] = EMPTY;
+    end
+
+    // Send A, then a late B
+    $display("pipelined: early entry-point record, node %0d with attribute %h", entry, split);
+    set_ordered(1'b0);
+    clear_results();
+    queue_query(first, 1'b0);
+    wait_results(1, 20000);
+    last_beat_gap = 300;
+    queue_query(first + 1, 1'b0);
+    wait_results(2, 20000);
+    last_beat_gap = 0;
+    if (results.size() < 2)
+      return;
+
+    // Compare both results
+    for (int k = 0; k < 2; k++) begin
+      result_t expected;
+      checks++;
+      expected = single_expansion(first + k, entry, neighbors);
+      for (int i = 0; i < 16; i++)
+        if (results[k][i] !== expected[i]) begin
+          fail($sformatf("early entry-point query %s beat %0d is %h, expected %h", k == 0 ? "A" : "B", i,
+                         results[k][i], expected[i]));
+          break;
+        end
+    end
+    expect_equal("lists read for query B", result_adjacency[1], 1);
+    expect_equal("vectors read for query B", result_vectors[1], 8);
+  endtask
+
   task automatic test_pipelined();
     run_case("pipelined", 0, 0, 60000);
 
@@ -1152,6 +1264,8 @@ module gsu_tb;
     run_case("pipelined", 0, 0, 60000);
     hbm_stalls = 1'b0;
     ready_mode = 0;
+
+    early_entry_list();
   endtask
 
   task automatic test_edge_cases();
@@ -1294,8 +1408,8 @@ module gsu_tb;
     return {21'd0, 3'(high), index ^ 8'(high)};
   endfunction
 
-  // Replace the record of a node in the copy at ALIAS_BASE
-  task automatic patch_record(logic [31:0] node, logic [31:0] neighbors [$]);
+  // Replace the record of a node at a base
+  task automatic patch_record(logic [31:0] base, logic [31:0] node, logic [31:0] neighbors [$]);
     for (int beat = 0; beat < 8; beat++) begin
       logic [255:0] word;
       for (int m = 0; m < 4; m++) begin
@@ -1303,7 +1417,7 @@ module gsu_tb;
         neighbor = 4 * beat + m < neighbors.size() ? neighbors[4 * beat + m] : NO_NODE;
         word[64 * m +: 64] = {neighbor == NO_NODE ? 32'd0 : attribute_of[neighbor], neighbor};
       end
-      hbm.image[ALIAS_BASE / 32 + 8 * node + beat] = word;
+      hbm.image[base / 32 + 8 * node + beat] = word;
     end
   endtask
 
@@ -1331,9 +1445,9 @@ module gsu_tb;
     second = '{node_at(8'h55, 2), node_at(8'h66, 1), node_at(8'h77, 1), node_at(8'h88, 1), node_at(8'h77, 2),
                node_at(8'h88, 1), node_at(8'h77, 1), node_at(8'h55, 2)};
     alias_records('0);
-    patch_record(entries[0], first);
-    patch_record(entries[1], filled);
-    patch_record(filled[0], second);
+    patch_record(ALIAS_BASE, entries[0], first);
+    patch_record(ALIAS_BASE, entries[1], filled);
+    patch_record(ALIAS_BASE, filled[0], second);
     header = case_queries[0];
     header[31:16] = 16'd2;
     header[63:32] = 32'h0000_0000;
