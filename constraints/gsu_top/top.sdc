@@ -128,9 +128,7 @@ foreach port $scan_outputs {
 set resets [get_ports {rst_core_n rst_ring_n trst_n}]
 # Bound each reset from its pin to its synchronizer, or to every register while test_mode bypasses the synchronizers, within one clock cycle of its source
 # In the test modes (shift and loc) the tester drives the resets as static levels and changes them only between
-# patterns, in its own 10 ns cycle, while the pin drives every register through the bypass. With the functional
-# 1.25 ns the path to the ring's holding gate missed by 176 ps in shift (sign-off run t11s) and in loc (flat timing
-# on t11).
+# patterns, in its own 10 ns cycle, while the pin drives every register through the bypass.
 set reset_bound [expr {$sdc_mode in {shift loc} ? 10000.0 : $core_period}]
 set_max_delay $reset_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets ;# no hold check on an asynchronous input
