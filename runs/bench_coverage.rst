@@ -388,3 +388,59 @@ in its report). Coverage now runs in CI with the bench and the mutants. The
 first CI run with it, on a fresh clone with seven cores while the partition
 was being built on the other eight, passed in 2,059 s; the bench, mutants and
 coverage took most of it.
+
+Tests for the interval load, the pipelined dedupe and the counter snapshot (s14)
+================================================================================
+
+Three RTL changes after freeze each came with a test that fails on the RTL
+before the change and passes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Test
+     - Line on the RTL before
+   * - interval loaded at broadcast word 2
+     - ``pipelined`` run: a query with budget 1 whose last beat is held back
+       300 cycles, after a query whose interval keeps every neighbor of the
+       same entry point; it must return the entry point and 15 empty beats
+     - ``early entry-point query B beat 0 is 0004f1220000000a, expected
+       0005e45800000100``
+   * - unsigned round-robin index in the dedupe
+     - ``make units``: ``tests/units/expansion_dedupe_tb.sv`` in Icarus,
+       every claim answered within 16 cycles with no unknown output
+     - ``port 4 claim of node 00010014 not answered within 16 cycles``
+   * - holding registers loaded only at a capture
+     - ``make units``: ``tests/units/register_ring_tb.sv``, a check at every
+       ``clk_core`` edge that the holding registers change only after a
+       capture, through core resets of 32 to 100 cycles at 48 offsets
+     - ``holding registers loaded without a capture at the core edge of
+       1399.375 ns (rst_core_n 0, ...)``
+   * - ring copies only a requested snapshot
+     - the same bench, a read at once after the ring's reset with the
+       holding registers powered up as ones
+     - ``power-up, first read after the ring's reset: QUERIES read ffffffff,
+       expected 00000000``
+
+The held-back beat fails the old RTL from a hold of 100 to 130 cycles on, so
+300 leaves more than twice that; it also fails the old RTL with seeds 1 and 3
+to 7. The ``pipelined`` run takes about 1,900 more core cycles, and the
+twelve runs took 15.3 s of simulation in s14. The unit bench of the snapshot
+runs in Verilator, since Icarus cannot elaborate the counters' variable
+part-selects, once from zeros and from eight random start states.
+
+Run s14 (``signoff run signoff/gsu_top.toml --only
+lock,design,bench,mutants,coverage``) gave::
+
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+         pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+   figures: bench_distances_per_kcycle=455.9 lines_percent=99.626 branches_percent=99.166
+
+The survivors are those of b5 by place (``all`` 2, 12, 15, 16, 22 and 26,
+control 90, 97, 99, 100 and 104; the draw numbers 22 and 26 were 21 and 25). The
+unit bench of the snapshot stays below 65,536 events a counter, so it does
+not reach the carry that the snapshot adds back to each upper half.

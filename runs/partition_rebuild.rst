@@ -139,3 +139,46 @@ only open item is the mutant score, which stays in ``signoff/pending``. The
 figures are p7s's: setup +175.2 ps, hold +1.6 ps (FF), 48,629 cells at
 synthesis, 20,632 um2 of die. This report is the one that the top's
 sign-off reads for the partition.
+
+Partition rebuilt for the interval load (p8)
+============================================
+
+The partition was built again from synthesis at 2f5057a, on a new build
+folder, because ``fetch_sequencer`` now loads the query's interval at
+broadcast word 2 (see the specification's "Changes after freeze"). The flow
+is p7's, run at twelve threads (``make beam_partition-abstract
+NUM_CORES=12``), 67 minutes in all:
+
+::
+
+   synth 132 s, floorplan 68 s, place 323 s, cts 107 s, grt 302 s,
+   route 2,855 s, final 241 s, then the three views, each corner alone
+
+Detailed route violations after each iteration::
+
+   18,649  2,690  2,017  84  4  4  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p7
+     - p8
+   * - cells at synthesis (logic cells)
+     - 48,629
+     - 49,571 (44,309)
+   * - cells as placed, taps aside
+     -
+     - 46,320
+   * - cells in the final database, taps and fill aside
+     -
+     - 50,802
+
+The placed-design check (``make beam_partition-placed-checks``) now fails on
+every unconstrained endpoint, scan inputs included. ``check_setup`` lists
+none on p8's placed database, nor on its floorplan database, which is taken
+before the chains are stitched and on which every scan input is still looped
+to its own flop's output. The 15 unconstrained scan inputs of
+``u_visited`` in the first placement were on a flow that stitched the chains
+only after placement. That database no longer exists, and their cause was
+not found.

@@ -634,3 +634,25 @@ routing have run.
      - 45 (detailed route, 24 iterations; 18 at the bay's west edge)
      -
      - top_layout.rst
+
+   * - p8
+     - beam_partition
+     - p7's flow again from synthesis at 2f5057a, with the interval loaded at broadcast word 2 (twelve threads, 67 minutes to the final stage); detailed route 18,649 violations to 0 in 7 iterations
+     -
+     -
+     -
+     -
+     - 0 (detailed route)
+     -
+     - partition_rebuild.rst
+
+   * - s14
+     - gsu_top
+     - lock, design, bench, coverage and mutants of the top at 6511478 (three cores): bench 12 runs pass, 455.9 distances a kcycle, coverage 99.6% of lines and 99.2% of branches, mutants 24 of 30 and 15 of 20 in control logic, the same survivors by place as b5
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_coverage.rst
