@@ -182,3 +182,53 @@ to its own flop's output. The 15 unconstrained scan inputs of
 ``u_visited`` in the first placement were on a flow that stitched the chains
 only after placement. That database no longer exists, and their cause was
 not found.
+
+Whole sign-off of p8 (p8s)
+==========================
+
+A whole ``signoff run signoff/beam_partition.toml -j 5`` on p8's final
+database, views and netlist, with the project at a7c196a (five cores, 48
+minutes), ended::
+
+   PASS  lock, placement, design, grid, size, structure, equiv, lvs, crossings,
+         electrical, parasitics, corners, slack, bench, power, ir, routing,
+         exceptions, clocks, constrained, sdc, macros, coverage, drc, gatesim,
+         rtl, record
+   OPEN  mutants      1 of 2 items passed, 2884 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+   SIGNOFF OPEN beam_partition (not signed off): 27 passed; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p7 (p7s)
+     - p8 (p8s)
+   * - setup at SS, func
+     - +175.2 ps
+     - +164.7 ps
+   * - hold at FF (at SS)
+     - +1.6 ps (+36.6 ps)
+     - +1.2 ps (+38.5 ps)
+   * - clock skew, port skew
+     - 64.4 ps, 29.1 ps
+     - 48.4 ps, 14.9 ps
+   * - mean clock arrival at SS
+     - 228.7 ps
+     - 230.3 ps
+   * - clock slew at TT
+     - 44.8 ps
+     - 39.9 ps
+   * - IR drop, power
+     - 0.33%, 46.0 mW
+     - 0.334%, 46.0 mW
+   * - router and DRC violations
+     - 0, 0
+     - 0, 0
+
+The mutant survivors are p7's by place (``all`` 2, 19, 24, 25, 27 and 32,
+control 93, 96 and 109, where 109 was numbered 108), each traced in
+``runs/bench_coverage.rst``. ``runs/signoff.csv`` now holds p8s's figures
+(``scripts/record_figures.py``). The top's tree stage balances to 228.7 ps
+(``PARTITION_CLOCK_LATENCY``), 1.6 ps below p8's mean arrival, which was
+left as it is.

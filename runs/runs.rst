@@ -656,3 +656,14 @@ routing have run.
      -
      -
      - bench_coverage.rst
+
+   * - p8s
+     - beam_partition
+     - whole sign-off of p8: every check passes but the mutant score (24 of 30, 17 of 20 in control logic)
+     - +164.7
+     - 0
+     - +1.2 (FF)
+     -
+     - 0
+     -
+     - partition_rebuild.rst
