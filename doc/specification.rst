@@ -1177,7 +1177,10 @@ A reset of one side of a toggle handshake must not create or lose an event on
 the other side. During its reset, each side therefore loads its toggle, or its
 copy of the last toggle seen, from the synchronized toggle of the other side
 rather than from a constant. This means that no transfer is pending when the
-reset ends. The holding registers of the counter snapshot have no reset,
+reset ends. The ring's snapshot request is the exception, since it resets to
+0. The extra capture that this can cause in ``clk_core`` is harmless, because
+the ring copies only a snapshot that answers a request made since its reset.
+The holding registers of the counter snapshot have no reset,
 because a core reset must not change them while the ring may be sampling them.
 
 
