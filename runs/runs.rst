@@ -667,3 +667,14 @@ routing have run.
      - 0
      -
      - partition_rebuild.rst
+
+   * - t23
+     - gsu_top
+     - the top from synthesis on p8's views at a7c196a, with slew and setup repaired again after the global route stage's hold repair (twelve threads to global route, fourteen for the detailed route); first global route 2,555 units of overflow (M6 2,552), where t20's had none
+     - +8.5 (after the tree); -412.0 (global route, before repair); -40.9 (after the stage, flow's mode)
+     -
+     - +6.4 (after the tree); -72.4 (global route, before repair); -15.7 (after the stage)
+     - 2,555 (first route)
+     -
+     -
+     - top_layout.rst
