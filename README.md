@@ -15,12 +15,14 @@ The picture is the routed partition of run p8 (SRAMs on the west and east
 edges, pins on the north edge, signal wiring on M2 to M6). The design is
 **not signed off**. Both levels are being built again from the current RTL,
 which carries three changes after the last layouts (see RTL freeze). The
-partition was rebuilt as p8, and its whole sign-off run (p8s) passes every check but the mutant score (SIGNOFF OPEN, 27 checks passed), which stays open in `signoff/pending`.
-The top is being rebuilt on p8's views as t23, which had passed its tree
-stage and was in its global route stage when this was written. No top built
-from the current RTL is routed yet, so the top's figures below come from
-t11 and t22, built from the RTL before these changes, and stand until t23
-replaces them. The top's outline is 669.6 by 360.72 um, with pin strips
+partition was rebuilt as p8, and its whole sign-off run (p8s) passes every
+check but the mutant score (SIGNOFF OPEN, 27 checks passed), which stays
+open in `signoff/pending`. The top is being rebuilt on p8's views as t23,
+which had finished its global route stage (setup -40.9 ps and hold -15.7 ps
+on the global routes) and was in its detailed route when this was written.
+No top built from the current RTL is routed yet, so the top's figures below
+come from t11 and t22, built from the RTL before these changes, and stand
+until t23 replaces them. The top's outline is 669.6 by 360.72 um, with pin strips
 along its north and south edges, its own clock trunk, H-tree and register
 taps. Its layout runs t12 to t22 are recorded in `runs/top_layout.rst`.
 
