@@ -675,6 +675,6 @@ routing have run.
      -
      - +6.4 (after the tree); -72.4 (global route, before repair); -15.7 (after the stage)
      - 2,555 (first route)
-     -
+     - 63 after 7 iterations (none at the bay's west edge); the eighth was killed for memory at 49 GB, no routed database; started again at ten threads
      -
      - top_layout.rst

@@ -19,7 +19,10 @@ partition was rebuilt as p8, and its whole sign-off run (p8s) passes every
 check but the mutant score (SIGNOFF OPEN, 27 checks passed), which stays
 open in `signoff/pending`. The top is being rebuilt on p8's views as t23,
 which had finished its global route stage (setup -40.9 ps and hold -15.7 ps
-on the global routes) and was in its detailed route when this was written.
+on the global routes). Its detailed route came down to 63 markers in seven
+iterations, none at the bay's west edge, and was then killed for memory at
+fourteen threads. It was started again at ten threads and was running when
+this was written.
 No top built from the current RTL is routed yet, so the top's figures below
 come from t11 and t22, built from the RTL before these changes, and stand
 until t23 replaces them. The top's outline is 669.6 by 360.72 um, with pin strips
@@ -78,14 +81,15 @@ a7c196a and s14 at 6511478, and t23 was started at a7c196a.
   flow (hold repaired at global routing on the global routes' parasitics
   read back from SPEF, with the kit's delay cells, and every incremental
   route keeping the first route's allowance for overflow) and one addition:
-  slew and setup are repaired again after the hold repair, which took a
-  probe of t22 (p29) from -270.6 ps to -70.6 ps in `clk_core` with hold
-  unchanged. On t22 the hold cells of the HBM inputs left 157 global cells
-  of overflow at the bay's west edge beside the HBM pins, and its detailed
-  route ended with 45 markers after 24 iterations, 18 of them there. The
-  ECO stage, which repairs against the routed database's own parasitics and
-  reroutes what it changed, has not completed a run. The history of t12 to
-  t22 is in `runs/top_layout.rst`.
+  slew and setup are repaired again after the hold repair. On t23's global
+  routes that left setup at -40.9 ps and hold at -15.7 ps (t22: -270.6 ps
+  and -22.2 ps). Its first global route left 2,555 units of overflow on M6,
+  where t20's had none, and why is not known. Its detailed route reached 63
+  markers in seven iterations (t22 ended with 45 after 24, 18 of them at the
+  bay's west edge), was killed for memory at fourteen threads, and runs
+  again at ten. The ECO stage, which repairs against the routed database's
+  own parasitics and reroutes what it changed, has not completed a run. The
+  history of t12 to t23 is in `runs/top_layout.rst`.
 - The top's sign-off. Its last figures are from t11 (t11s), built from the
   RTL before the latest changes and finished without the ECO: setup -147 ps
   in func at SS and -176 ps in shift, hold -155 ps at FF and -346 ps at
