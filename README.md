@@ -123,7 +123,7 @@ a7c196a and s14 at 6511478, and t23 was started at a7c196a.
 ## RTL freeze
 
 The RTL is frozen at commit a620e82, the last commit that changed `rtl/`
-(doc/specification.rst, "RTL freeze"). Both levels were built from it to
+(the specification, "RTL freeze"). Both levels were built from it to
 GDS. A later RTL change needs a reason from a report, a review finding or a
 failing test, and its commit names the reason. Coverage joined the CI runs at
 freeze. Five changes followed, listed under "Changes after freeze" in the
