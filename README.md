@@ -146,9 +146,9 @@ The project needs the installed `signoff` command, which is its sign-off
 the gate-level checks), KLayout and the ASAP7 platform. `make model`, which CI does not run, needs Debian's `rumur`
 (`apt-get install rumur`); CI checks the Python reference model alone.
 The CI entry `.ci/run` fails by name on any of the tools above that is
-missing. On 32be51a it passed all ten steps in a fresh clone with an empty
-HOME, on three cores beside the flow (the bench, mutants and coverage took
-2,830 s of it, in the background of the other steps).
+missing. On 6c4033a it passed all ten steps in a fresh clone with an empty
+HOME, on five cores beside the flow (the bench, mutants and coverage took
+1,847 s of it, in the background of the other steps).
 
 ## Use
 
